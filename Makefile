@@ -39,7 +39,7 @@ $(KIT)/kit.tcl: $(KIT)/setup.hash
 
 # Layout flow, one stage a target, each redone when the content of its inputs changes
 FLOW_COMMON := flow/common.tcl flow/settings/rc.tcl $(SDC) $(KIT)/kit.tcl
-SYNTH_INPUTS := flow/synth.tcl flow/settings/synth.tcl flow/clock_gate_map.v $(KIT)/kit.tcl $(RTL_FILES)
+SYNTH_INPUTS := flow/synth.tcl flow/settings/synth.tcl flow/clock_gate_map.v flow/reset_flop_map.v $(KIT)/kit.tcl $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/settings/floorplan.tcl scripts/pin_order.tcl $(wildcard $(OUTLINE)) \
 	$(FLOW_COMMON) $(OUT)/synth.v
 PDN_INPUTS := flow/pdn.tcl flow/settings/pdn.tcl $(FLOW_COMMON) $(OUT)/floorplan.odb

@@ -31,9 +31,23 @@ delete {t:$print}
 techmap -map flow/clock_gate_map.v
 hierarchy -check -top $top
 
-# Elaborate and optimize without ABC
+# Map register arrays to flops first, so that each flop keeps the name of its array element, which the
+# register-by-register comparison with the RTL matches on. Mapped later, two-word arrays were widened and
+# their flops named after the flattened vector.
+yosys proc
+memory_collect
+memory_map
+
+# Map each unit's reset register to a library flop now, because opt_merge would otherwise fold the identical
+# registers of every unit into one, which leaves the RTL's registers without a partner.
+yosys simplemap w:u_*.reset %ci1 {t:$dff} %i
+yosys rename -wire w:u_*.reset %ci1 {t:$_DFF_P_} %i
+yosys select -assert-min 8 w:u_*.reset %ci1 {t:$_DFF_P_} %i
+techmap -map flow/reset_flop_map.v w:u_*.reset %ci1 {t:$_DFF_P_} %i
+
+# Elaborate and optimize without ABC, keeping the state encodings of the RTL
 puts "synth: elaborating and optimizing"
-synth -top $top -flatten -noabc
+synth -top $top -flatten -noabc -nofsm
 
 # Name flops after their outputs
 yosys rename -wire t:*DFF*
