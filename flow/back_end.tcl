@@ -49,8 +49,15 @@ proc port_skew {} {
   if {![dict size $means]} {
     return na
   }
+  # Leave out the test enables, which reach every register but are held constant in the functional mode
   set registers {}
-  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_enable scan_mode}} {
+      lappend inputs $port
+    }
+  }
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
     -endpoint_path_count 1] {
     dict set registers [file dirname [get_full_name [get_property $path endpoint]]] 1
   }

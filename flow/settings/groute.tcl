@@ -1,8 +1,8 @@
 # Global route settings
 
-# Capacity held back per layer. At these values the first full run used M2 to 49%, M3 to 38%, M4 to 31% and M5 to M7
-# under 10%, with no overflow, so the lower layers keep the most in reserve for pin access.
-set groute(adjustments) {M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.20 M7 0.20}
+# Capacity held back per layer. With 0.50 to 0.20 the router left M5 to M7 under 10% and detailed routing spent its
+# first passes on M2 and M3 shorts; these values move a quarter of the M2 and M3 demand up to M5 and M6 (run 9).
+set groute(adjustments) {M2 0.65 M3 0.55 M4 0.45 M5 0.20 M6 0.15 M7 0.10}
 set groute(congestion_iterations) 100
 
 # Setup margin in ps, for what the global-route estimate misses against extraction
