@@ -53,5 +53,5 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # Reset
 # rst_n is asynchronous and enters only the reset synchronizer, so bound its wire to one period.
 set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
-# The synchronizer releases the reset on clk, so rst_n keeps no hold check.
+# rst_n enters only the first flop of the synchronizer, which samples it as data, so it keeps no hold check.
 set_false_path -hold -from [get_ports rst_n]

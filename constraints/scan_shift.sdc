@@ -22,15 +22,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Shift: scan_enable is high, which selects SI on every scan flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_enable]
-
 # Test mode: scan_mode is high, which bypasses the reset synchronizer so rst_n drives the unit resets directly.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+
+# Scan enable, left free so that the timer passes clock edges through the clock gates and checks every shift path
+set_input_delay {*}$outside -max 3000 [get_ports scan_enable]
+set_input_delay {*}$outside -min 0 [get_ports scan_enable]
 
 # Scan chains
 set_input_delay {*}$outside -max 3000 [get_ports {scan_in[*]}]

@@ -8,11 +8,14 @@ OPENROAD ?= openroad -no_init -exit
 NETLIST ?= $(CHECKS)/place.v
 XCHECK_NETLIST ?= $(OUT)/synth.v
 
+# Database for the gated-register timing check
+GATED_STAGE ?= final
+
 # Demonstration inputs: the chain to break, and the flop behind out_valid to strip of its reset
 BROKEN_CHAIN ?= 3
-UNRESET_FLOP ?= u_framer.slot_valid[0][0]$$_SDFF_PP0_
+UNRESET_FLOP ?= u_framer.slot_valid[0]$$_SDFF_PN0_
 
-.PHONY: scan-flush scan-flush-demo xcheck xcheck-demo
+.PHONY: scan-flush scan-flush-demo xcheck xcheck-demo gated-timing gated-timing-demo
 
 # Netlist of a flow checkpoint
 $(CHECKS)/%.v: $(OUT)/%.odb
@@ -50,3 +53,19 @@ xcheck-demo: $(XCHECK_NETLIST)
 	  | tee $(CHECKS)/xcheck_unreset.log || true
 	grep -q '^  FAIL out_valid' $(CHECKS)/xcheck_unreset.log
 	@echo "xcheck-demo: the check flagged out_valid in the netlist without its reset, as it must"
+
+# Hold checks in scan shift on every register behind a clock gate
+gated-timing: $(OUT)/$(GATED_STAGE).odb
+	@mkdir -p $(CHECKS)
+	KIT=$(KIT) ODB=$< MODE_SDC=constraints/scan_shift.sdc $(OPENROAD) scripts/check_gated_timing.tcl 2>&1 \
+	  | tee $(CHECKS)/gated_timing.log
+
+# The same with scan_enable held at 1, which leaves the gated registers untimed and must fail
+gated-timing-demo: $(OUT)/$(GATED_STAGE).odb
+	@mkdir -p $(CHECKS)
+	sed '/^# Scan enable, left free/,/^$$/d' constraints/scan_shift.sdc > $(CHECKS)/scan_shift_held.sdc
+	echo 'set_case_analysis 1 [get_ports scan_enable]' >> $(CHECKS)/scan_shift_held.sdc
+	KIT=$(KIT) ODB=$< MODE_SDC=$(CHECKS)/scan_shift_held.sdc $(OPENROAD) scripts/check_gated_timing.tcl 2>&1 \
+	  | tee $(CHECKS)/gated_timing_held.log || true
+	grep -q 'inputs behind clock gates are not timed' $(CHECKS)/gated_timing_held.log
+	@echo "gated-timing-demo: the check failed with scan_enable held at 1, as it must"

@@ -30,6 +30,7 @@ signoff: $(OUT)/final.odb $(CHECKS)/final.v
 	grep -q '^SIGNOFF PASS' build/signoff/run.log || failed="$$failed signoff"; \
 	$(MAKE) scan-flush NETLIST=$(CHECKS)/final.v || failed="$$failed scan-flush"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
+	$(MAKE) gated-timing || failed="$$failed gated-timing"; \
 	$(MAKE) check-rc-fit || failed="$$failed check-rc-fit"; \
 	$(MAKE) check-margins || failed="$$failed check-margins"; \
 	$(MAKE) slvt-share || failed="$$failed slvt-share"; \
