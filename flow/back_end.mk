@@ -93,7 +93,11 @@ $(OUT)/reports/ir.txt: $(OUT)/reports/ir.hash
 	$(call back_end_run,flow/ir.tcl,,ir)
 
 # Analyses of the back end
-.PHONY: rc-fit check-rc-fit check-margins slvt-share
+.PHONY: rc-fit check-rc-fit check-margins slvt-share power-sources
+
+# Bump feed points for sign-off's drop analysis, written from the power grid into the committed configuration
+power-sources: $(OUT)/pdn.odb
+	ODB=$< SOURCES=signoff/power_sources.toml $(OPENROAD) scripts/bump_sources.tcl
 rc-fit: $(OUT)/route.odb
 	$(call back_end_run,scripts/fit_rc.tcl,,rc_fit)
 
