@@ -10,15 +10,10 @@ module reset_sync (
   logic stage_first;
   logic stage_second;
 
-  // Assert asynchronously, release on clk
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage_first <= 1'b1;
-      stage_second <= 1'b1;
-    end else begin
-      stage_first <= 1'b0;
-      stage_second <= stage_first;
-    end
+  // Sample rst_n as data, so that assertion and release both reach the units on a clock edge
+  always_ff @(posedge clk) begin
+    stage_first <= ~rst_n;
+    stage_second <= stage_first;
   end
 
   // Bypass in test modes

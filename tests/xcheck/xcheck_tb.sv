@@ -9,9 +9,9 @@ module xcheck_tb;
   localparam int OUTPUTS = 5;
   localparam real HALF_PERIOD = 5.0;
 
-  // Start checking at the second edge of reset. The synchronizer sets at once, but each unit registers
-  // reset once more, so its outputs are unknown until the first edge.
-  localparam int RESET_SETTLE = 1;
+  // Start checking after the third edge of reset. The synchronizer samples rst_n at the first edge and passes it
+  // on at the second, and each unit registers it at the third, so its outputs are unknown until then.
+  localparam int RESET_SETTLE = 3;
 
   logic        clk = 1'b0;
   logic        rst_n;
