@@ -4,6 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. Each row gives a failing case that the review
 showed, the fix taken into the plan, and the test or run that covers it.
+DR-16 to DR-18 come from a second reading of the plan and the requirements
+after the first layout runs.
 Bench runs are named by their plusargs (see ``design.json``), model tests
 by their file under ``tests/model/``.
 
@@ -130,3 +132,39 @@ by their file under ``tests/model/``.
      - Core about 228 x 114 um, set from the first synthesis. Synthesized
        and placed utilization are both reported.
      - ``scripts/check_floorplan.tcl`` in CI, README
+   * - DR-16
+     - In ``scan_shift`` sign-off held ``scan_enable`` at 1, and the timer
+       passes no clock edge through a clock gate whose test enable is 1.
+       The 6,451 registers behind the gates had no shift path timed, so a
+       hold miss on a chain after routing would have passed.
+     - major
+     - The ``scan_shift`` constraints hold only ``scan_mode`` and leave
+       ``scan_enable`` free with a 3 ns input delay, so every gated
+       register gets its setup and hold checks.
+     - ``make gated-timing`` (every data and scan input behind a gate has
+       a hold check), ``make gated-timing-demo`` (fails with the old
+       constraint), ``signoff run`` timing in ``scan_shift``
+   * - DR-17
+     - A reset of the block alone in mid-block lets the match finder send
+       the rest of the block, which became a new block with a valid
+       section. On the output a cut packet and the next header could not
+       be told apart.
+     - major
+     - A block-start flag in bit 57 of every block beat. A wrong flag is
+       error 6, so the tail of a cut block sends only a status packet.
+       Header beats have ``out_bytes`` = 0, where the frame writer drops a
+       packet that has not ended.
+     - bench ``+test=reset`` (the tail after reset closes with error 6),
+       ``+test=edges`` (every error-6 case), ``test_model_packets.py``
+   * - DR-18
+     - The reset synchronizer asserted its output asynchronously into the
+       data inputs of the unit reset registers. A reset edge near a clock
+       edge could put units into reset in different cycles or leave a
+       register metastable next to a handshake output.
+     - major
+     - ``reset_sync`` samples ``rst_n`` as data in two plain flops, so
+       assertion and release both reach the units on a clock edge, three
+       cycles after the pin.
+     - ``tests/unit/reset_sync`` (output changes only on a clock edge,
+       fails on the asynchronous version), ``signoff run`` crossings
+

@@ -42,20 +42,27 @@ skew of the signed-off run are given in the README.
 Reset
 -----
 
-``rst_n`` is asynchronous at the pin. Hold it low for at least 16 cycles.
-Both streams close in the first cycle in which the logic behind them is in
-reset, and reopen when it leaves reset. An output packet in flight is cut
-without ``out_last``, so the frame writer must drop a packet that has not
-ended when the block's ``out_valid`` falls during reset. Input beats that
-were accepted before the reset are lost with their block.
+``rst_n`` is asynchronous at the pin. Hold it low for at least 16 cycles
+with the clock running. Both streams close in the first cycle in which the
+logic behind them is in reset, and reopen when it leaves reset. An output
+packet in flight is cut without ``out_last``, so the frame writer must drop
+a packet that has not ended when the next header beat (``out_bytes`` = 0)
+arrives. Input beats that were accepted before the reset are lost with
+their block. If the match finder is not reset with the block, it must
+restart at a block boundary with the block-start flag set, because the tail
+of a cut block is reported as a block with error 6.
 
 Power
 -----
 
 The block's static IR drop is signed off against the whole 2.5% of the
-supply, fed at its own M9 pins. The controller's grid adds its own drop on
-top, so budget the share of the top level against the block's measured
-drop, which the README gives with its feed points. The nine macros draw
+supply. Sign-off feeds each supply through bumps 16 um across on a 50 um
+grid for each rail, the VSS grid offset by 25 um in x, at the M9 straps
+under each bump (``signoff/power_sources.toml``, written by ``make
+power-sources``). If the controller's bumps sit farther apart, the drop
+inside the block grows. The controller's grid adds its own drop on top, so
+budget the share of the top level against the block's measured drop, which
+the README gives. The nine macros draw
 19.5 mW in the sign-off power analysis (3 mW per 256 x 128 and 1.5 mW per
 128 x 64).
 

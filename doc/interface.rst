@@ -14,14 +14,14 @@ Ports
 Port               Dir    Width  Function
 =================  =====  =====  ================================================
 ``clk``            in     1      core clock, 900 MHz in ``func``
-``rst_n``          in     1      reset, active low, asserted asynchronously
+``rst_n``          in     1      reset, active low, asynchronous to ``clk``
 ``in_valid``       in     1      input beat offered
 ``in_ready``       out    1      input beat taken
 ``in_data``        in     64     input beat, packet type in bits 63:62
 ``out_valid``      out    1      output beat offered
 ``out_ready``      in     1      output beat taken
 ``out_data``       out    64     output beat, byte 0 in bits 7:0
-``out_bytes``      out    4      valid bytes in the beat, 1 to 8
+``out_bytes``      out    4      valid bytes in the beat, 0 on a header beat, else 1 to 8
 ``out_last``       out    1      last beat of an output packet
 ``scan_enable``    in     1      shift enable and clock-gate test enable
 ``scan_mode``      in     1      high in every test mode, bypasses the reset synchronizer
@@ -56,10 +56,13 @@ Bits       Field               Legal range
 33:17      match length        3 to 4,096
 55:34      offset value        1 to 3 (repeat codes), else offset + 3, at most window size + 3
 56         end of block        1 closes the block after this sequence
-61:57      reserved            ignored
+57         block start         1 on the first beat of a block, else 0
+61:58      reserved            ignored
 =========  ==================  =============================================
 
-End of block (type 1) and status request (type 3) ignore bits 61:0.
+End of block (type 1) carries the block-start flag in bit 57, like a
+sequence, and ignores its other bits. Status request (type 3) ignores
+bits 61:0.
 
 Configuration (type 2):
 
@@ -101,19 +104,24 @@ Code  Error
 3     offset value 0, or above window size + 3
 4     a 1,025th sequence in the block
 5     the sum of literal and match lengths of the block above 4,096
+6     a block-start flag that disagrees with the block: clear on the
+      first beat of a block, or set on a later beat
 ====  ==========================================================
 
 After an error the block's remaining sequences are accepted and dropped up
-to its end. A block with an error sends no section, only its status packet.
-The next block starts with no error.
+to its end. A beat whose block-start flag is wrong still opens or continues
+a block as its position in the stream says, so a block that lost its first
+beats closes with error 6 at its own end. A block with an error sends no
+section, only its status packet. The next block starts with no error.
 
 Output packets
 --------------
 
-Every output packet starts with a header beat. All beats of a packet except
-the last have ``out_last`` low. Bytes above ``out_bytes`` in a beat are zero.
+Every output packet starts with a header beat, and only a header beat has
+``out_bytes`` = 0. All beats of a packet except the last have ``out_last``
+low. On the other beats, bytes above ``out_bytes`` are zero.
 
-Header beat (``out_bytes`` = 8):
+Header beat (``out_bytes`` = 0):
 
 =========  ====================================================
 Bits       Field
@@ -257,16 +265,22 @@ Reset
 -----
 
 ``rst_n`` may be asserted at any time and must be held low for at least 16
-cycles. It is synchronized inside by two flops with asynchronous
-assertion, then registered once more in each unit.
+cycles with ``clk`` running. Both its assertion and its release are
+synchronized by two flops, and then registered once more in each unit, so
+every unit enters and leaves reset on a clock edge, three cycles after
+``rst_n`` is sampled.
 
 - ``in_ready`` falls in the first cycle in which the input logic is in
   reset. A beat that was accepted before then belongs to the discarded
   state: its block never leaves.
 - ``out_valid`` falls in the first cycle in which the output logic is in
   reset. A packet in flight is cut without ``out_last``. The frame writer
-  must drop a packet whose ``out_last`` it has not seen when the block
-  leaves reset.
+  must drop a packet whose ``out_last`` it has not seen when a header beat
+  (``out_bytes`` = 0) arrives.
+- The match finder is not told of the reset. If it goes on with a block
+  that was cut, that block's remaining beats arrive without the
+  block-start flag, and the block closes with error 6 and sends only its
+  status packet.
 - Both ports stay closed until the logic behind them has left reset. The
   first beat after that may be offered in the first cycle in which
   ``in_ready`` is high.

@@ -53,7 +53,8 @@ Wrappers
 --------
 
 ``reset_sync``: ``clk``, ``rst_n``, ``scan_mode`` in, ``reset`` out
-(active high). Two flops, asserted asynchronously, released on ``clk``.
+(active high). Two flops that sample ``rst_n`` on ``clk``, so reset is
+asserted and released two cycles after the pin.
 With ``scan_mode`` high, ``reset`` is ``~rst_n``.
 
 ``clock_gate``: ``clk``, ``enable``, ``test_enable`` in, ``gated_clk``

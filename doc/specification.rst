@@ -132,20 +132,27 @@ Clock gates stand on the histograms, the normalized counts, the transforms
 and the registers of idle units. Each gate is the kit's ICG cell behind the
 ``clock_gate`` wrapper, with its test enable on ``scan_enable``.
 
-``rst_n`` is synchronized by a two-flop ``reset_sync`` with asynchronous
-assertion. Its output is registered once in each unit and used as a
-synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
+``rst_n`` is sampled as data by the two flops of ``reset_sync``, so that
+both assertion and release are synchronous to ``clk``. An asynchronous
+assertion would reach the unit reset registers inside their setup and hold
+window, and units could enter reset in different cycles. The output is
+registered once in each unit and used as a synchronous reset, because no
+ASAP7 scan flop has an asynchronous reset. The flow maps each unit's reset
+register to its own flop, because synthesis would otherwise merge them
+into one.
 Each unit's reset is ORed into its clock gates' enables, so gated registers
 see the edge that resets them. ``in_ready`` and ``out_valid`` are each
 ANDed with the inverse of their unit's reset register.
 
 Full scan uses the kit's SDFH flops, which have only an inverted output, so
 the chains invert. The flow swaps them in and stitches eight chains by
-placement. In ``scan_shift`` the clock is 10 ns with ``scan_enable`` and
-``scan_mode`` held high. The flow's own constraints leave both pins free,
-because the timer passes no edge through a clock gate whose test enable is
-held at 1, and the shift paths behind the gates would otherwise get no hold
-repair.
+placement. In ``scan_shift`` the clock is 10 ns with ``scan_mode`` held
+high and ``scan_enable`` left free, with 3 ns of input delay. The timer
+passes no clock edge through a clock gate whose test enable is held at 1,
+so with ``scan_enable`` held the registers behind the gates (6,451 in the
+clock-tree database of run 8) would
+have no shift path timed at all. The flow's own constraints leave both
+pins free for the same reason, so that those shift paths get hold repair.
 
 Timing budgets
 --------------

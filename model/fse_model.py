@@ -21,6 +21,7 @@ ERROR_MATCH_LENGTH = 2
 ERROR_OFFSET = 3
 ERROR_SEQUENCE_COUNT = 4
 ERROR_BLOCK_SIZE = 5
+ERROR_BLOCK_START = 6
 
 MAX_LENGTH = 4096
 MAX_BLOCK_BYTES = 4096
@@ -131,10 +132,14 @@ class Packet:
 # Input beat builders
 
 
-def sequence_beat(literal_length, match_length, offset_value, end=False, reserved=0):
+START_BIT = 57
+
+
+def sequence_beat(literal_length, match_length, offset_value, end=False, reserved=0, start=False):
     return (
         SEQUENCE << 62
-        | (reserved & 0x1F) << 57
+        | (reserved & 0xF) << 58
+        | int(start) << START_BIT
         | int(end) << 56
         | (offset_value & 0x3FFFFF) << 34
         | (match_length & 0x1FFFF) << 17
@@ -142,8 +147,21 @@ def sequence_beat(literal_length, match_length, offset_value, end=False, reserve
     )
 
 
-def end_beat(ignored=0):
-    return END_OF_BLOCK << 62 | (ignored & (1 << 62) - 1)
+def end_beat(ignored=0, start=False):
+    return END_OF_BLOCK << 62 | (ignored & (1 << 62) - 1 & ~(1 << START_BIT)) | int(start) << START_BIT
+
+
+def mark_block_starts(beats):
+    """Set the block-start flag on each beat that opens a block, and clear it elsewhere."""
+    marked = []
+    block_open = False
+    for beat in beats:
+        kind = beat >> 62 & 3
+        if kind in (SEQUENCE, END_OF_BLOCK):
+            beat = beat & ~(1 << START_BIT) | int(not block_open) << START_BIT
+            block_open = kind == SEQUENCE and not beat >> 56 & 1
+        marked.append(beat)
+    return marked
 
 
 def config_beat(ll_ceiling=9, ml_ceiling=9, of_ceiling=8, window=MAX_WINDOW, reserved=0):
@@ -164,9 +182,9 @@ def status_beat(ignored=0):
 # Sequence checks
 
 
-def sequence_error(sequence, window, accepted, length_total):
+def sequence_error(sequence, window, accepted, length_total, start_bad=False):
     """Lowest error code of one sequence beat, given the block so far."""
-    failures = []
+    failures = [ERROR_BLOCK_START] if start_bad else []
     if sequence.literal_length > MAX_LENGTH:
         failures.append(ERROR_LITERAL_LENGTH)
     if sequence.match_length < 3 or sequence.match_length > MAX_LENGTH:
@@ -286,7 +304,7 @@ def section_bytes(sequences, configuration=Configuration()):
 
 
 def header_beat(kind, block):
-    return OutputBeat(kind | block << 8, 8, False)
+    return OutputBeat(kind | block << 8, 0, False)
 
 
 def section_packet(block, data):
@@ -355,7 +373,10 @@ class EncoderModel:
         if kind == SEQUENCE:
             self._accept_sequence(beat)
         elif kind == END_OF_BLOCK:
-            self._opened()
+            start_bad = self._start_bad(beat)
+            block = self._opened()
+            if block.error == ERROR_NONE and start_bad:
+                block.error = ERROR_BLOCK_START
             self._close()
         elif kind == CONFIGURATION:
             self.configuration = Configuration.from_beat(beat)
@@ -368,14 +389,19 @@ class EncoderModel:
             self.open_block = OpenBlock(self.configuration)
         return self.open_block
 
+    def _start_bad(self, beat):
+        opens = self.open_block is None
+        return bool(beat >> START_BIT & 1) != opens
+
     def _accept_sequence(self, beat):
+        start_bad = self._start_bad(beat)
         block = self._opened()
         sequence = Sequence(beat & 0x1FFFF, beat >> 17 & 0x1FFFF, beat >> 34 & 0x3FFFFF)
 
         # Check the beat unless the block already failed
         if block.error == ERROR_NONE:
             error = sequence_error(
-                sequence, block.configuration.window, len(block.sequences), block.length_total
+                sequence, block.configuration.window, len(block.sequences), block.length_total, start_bad
             )
             if error == ERROR_NONE:
                 block.sequences.append(sequence)

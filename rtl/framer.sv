@@ -238,6 +238,7 @@ module framer (
       REQUEST_HEADER: begin
         push = space;
         push_data = {40'd0, held_block, REQUESTED_STATUS_PACKET};
+        push_bytes = 4'd0;
       end
       REQUEST_CONFIG: begin
         push = space;
@@ -247,6 +248,7 @@ module framer (
       SECTION_HEADER: begin
         push = space;
         push_data = {40'd0, head_block, SECTION_PACKET};
+        push_bytes = 4'd0;
       end
       SECTION_WORDS: begin
         push = word_valid && space;
@@ -257,6 +259,7 @@ module framer (
       STATUS_HEADER: begin
         push = space;
         push_data = {40'd0, head_block, BLOCK_STATUS_PACKET};
+        push_bytes = 4'd0;
       end
       STATUS_BODY: begin
         push = space;

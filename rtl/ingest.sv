@@ -40,6 +40,7 @@ module ingest (
   localparam logic [3:0] ErrorNone = 4'd0;
   localparam logic [3:0] ErrorSequenceCount = 4'd4;
   localparam logic [3:0] ErrorLengthSum = 4'd5;
+  localparam logic [3:0] ErrorBlockStart = 4'd6;
 
   localparam logic [1:0] RequestIdle = 2'd0;
   localparam logic [1:0] RequestInPipeline = 2'd1;
@@ -148,7 +149,7 @@ module ingest (
   endfunction
 
   // Input skid buffer, without the reserved bits
-  logic [58:0] skid_data [2];
+  logic [59:0] skid_data [2];
   logic        skid_write_pointer;
   logic        skid_read_pointer;
   logic [1:0]  skid_count;
@@ -157,7 +158,7 @@ module ingest (
   logic        skid_push;
   logic        skid_pop;
   logic        head_valid;
-  logic [58:0] head_data;
+  logic [59:0] head_data;
 
   assign in_ready = skid_ready & ~reset;
   assign skid_push = in_valid & in_ready;
@@ -167,7 +168,7 @@ module ingest (
 
   always_ff @(posedge clk) begin
     if (skid_push) begin
-      skid_data[skid_write_pointer] <= {in_data[63:62], in_data[56:0]};
+      skid_data[skid_write_pointer] <= {in_data[63:62], in_data[57:0]};
     end
   end
 
@@ -190,6 +191,7 @@ module ingest (
   logic       head_block_beat;
   logic       head_closes;
   logic       head_opens;
+  logic       head_start_bad;
   logic       block_open;
   logic       block_half;
   logic       close_in_flight;
@@ -197,10 +199,11 @@ module ingest (
   logic       request_allowed;
   logic       open_allowed;
 
-  assign head_type = head_data[58:57];
+  assign head_type = head_data[59:58];
   assign head_block_beat = ~head_type[1];
   assign head_closes = (head_type == TypeEndOfBlock) | ((head_type == TypeSequence) & head_data[56]);
   assign head_opens = head_block_beat & ~block_open;
+  assign head_start_bad = head_block_beat & (head_data[57] != head_opens);
   assign request_allowed = request_free & (request_state == RequestIdle);
 
   // Hold new blocks from the closing beat until block_control has seen close_pulse
@@ -261,6 +264,7 @@ module ingest (
   logic        parse_valid;
   logic        parse_first;
   logic        parse_close;
+  logic        parse_start_bad;
   logic [1:0]  parse_type;
   logic [55:0] parse_data;
 
@@ -278,6 +282,7 @@ module ingest (
       parse_data <= head_data[55:0];
       parse_first <= head_opens;
       parse_close <= head_block_beat & head_closes;
+      parse_start_bad <= head_start_bad;
     end
   end
 
@@ -379,6 +384,7 @@ module ingest (
   logic [1:0]  code_type;
   logic        code_first;
   logic        code_close;
+  logic        code_start_bad;
   logic [1:0]  code_beat_error;
   logic        code_length_over;
   logic [12:0] code_length_value;
@@ -398,6 +404,7 @@ module ingest (
       code_type <= parse_type;
       code_first <= parse_first;
       code_close <= parse_close;
+      code_start_bad <= parse_start_bad;
       code_beat_error <= beat_error;
       code_length_over <= length_over;
       code_length_value <= length_value;
@@ -437,6 +444,7 @@ module ingest (
   logic [1:0]  count_type;
   logic        count_first;
   logic        count_close;
+  logic        count_start_bad;
   logic [1:0]  count_beat_error;
   logic        count_sum_over;
   logic [59:0] count_record;
@@ -454,6 +462,7 @@ module ingest (
       count_type <= code_type;
       count_first <= code_first;
       count_close <= code_close;
+      count_start_bad <= code_start_bad;
       count_beat_error <= code_beat_error;
       count_sum_over <= sum_over;
       // Insert the match-length code, which moves the upper snapshot bits of a request up by six
@@ -467,13 +476,16 @@ module ingest (
   logic [10:0] count_before;
   logic [3:0]  error_before;
   logic [3:0]  sequence_error;
+  logic [3:0]  beat_block_error;
   logic        count_sequence;
+  logic        count_block_beat;
   logic        sequence_taken;
-  logic        sequence_failed;
+  logic        beat_failed;
   logic [10:0] count_after;
   logic [3:0]  error_after;
 
   assign count_sequence = count_valid & (count_type == TypeSequence);
+  assign count_block_beat = count_valid & ~count_type[1];
   assign count_before = count_first ? 11'd0 : sequence_count;
   assign error_before = count_first ? ErrorNone : block_error;
 
@@ -484,15 +496,19 @@ module ingest (
       sequence_error = ErrorSequenceCount;
     end else if (count_sum_over) begin
       sequence_error = ErrorLengthSum;
+    end else if (count_start_bad) begin
+      sequence_error = ErrorBlockStart;
     end else begin
       sequence_error = ErrorNone;
     end
   end
 
+  // An end-of-block beat can fail only the block-start check
+  assign beat_block_error = count_sequence ? sequence_error : (count_start_bad ? ErrorBlockStart : ErrorNone);
   assign sequence_taken = count_sequence & (error_before == ErrorNone) & (sequence_error == ErrorNone);
-  assign sequence_failed = count_sequence & (error_before == ErrorNone) & (sequence_error != ErrorNone);
+  assign beat_failed = count_block_beat & (error_before == ErrorNone) & (beat_block_error != ErrorNone);
   assign count_after = count_before + {10'd0, sequence_taken};
-  assign error_after = sequence_failed ? sequence_error : error_before;
+  assign error_after = beat_failed ? beat_block_error : error_before;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -1,4 +1,4 @@
-include = "signoff/fse_encoder.limits.toml"
+include = ["signoff/fse_encoder.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -40,7 +40,7 @@ reason = "scan_mode bypasses the reset synchronizer in test modes, so rst_n driv
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "outside pin, asserted asynchronously and released through the two-flop reset synchronizer"
+reason = "outside pin, asynchronous to clk, sampled as data by the two-flop reset synchronizer for both assertion and release"
 
 # Scan added in layout
 [[inserted]]
@@ -52,5 +52,5 @@ reason = "the scan flops and eight chains are swapped in and stitched after glob
 # Reserved input bits
 [[allow]]
 what = "unread_input"
-names = ["in_data[57]", "in_data[58]", "in_data[59]", "in_data[60]", "in_data[61]"]
-reason = "bits 61:57 of a sequence packet are reserved and ignored, as the interface specifies"
+names = ["in_data[58]", "in_data[59]", "in_data[60]", "in_data[61]"]
+reason = "bits 61:58 of a sequence packet are reserved and ignored, as the interface specifies"

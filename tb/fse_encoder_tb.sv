@@ -73,6 +73,7 @@ module fse_encoder_tb;
   logic [3:0]  expected_bytes[$];
   logic        expected_last[$];
   int          expected_blocks = 0;
+  bit          start_flag_wrong[int];
   int          bitstream_start_sequences[int];
   int          section_last_sequences[int];
   int          stall_schedule[int];
@@ -96,16 +97,19 @@ module fse_encoder_tb;
   bit     draining = 1'b0;
   bit     armed = 1'b0;
   bit     ports_closed = 1'b0;
-  int     reset_edges = 0;
   longint release_cycle = 0;
+  bit     cut_tail = 1'b0;
+  bit     cut_tail_seen = 1'b0;
   int     mismatches = 0;
 
   // Packet tracking
   int     packet_beat = 0;
   int     packet_kind = 0;
   int     packet_block = 0;
+  int     status_error = 0;
   int     blocks_seen = 0;
   int     sections_seen = 0;
+  int     section_headers = 0;
   int     requests_seen = 0;
   int     input_stall_cycles = 0;
   longint bitstream_cycle = -1;
@@ -137,6 +141,22 @@ module fse_encoder_tb;
       clk = 1'b0;
       #(low_ns);
     end
+  end
+
+  // Model the reset that the units see, two synchronizer flops and one unit register after rst_n
+  logic [2:0] reset_stages = '0;
+  logic       unit_reset;
+
+  always @(posedge clk) reset_stages <= {reset_stages[1:0], !rst_n};
+
+  assign unit_reset = reset_stages[2];
+
+  // Track where the next output packet starts
+  logic header_next = 1'b1;
+
+  always @(posedge clk) begin
+    if (unit_reset) header_next <= 1'b1;
+    else if (out_valid && out_ready) header_next <= out_last;
   end
 
   // Pseudo-random numbers
@@ -303,6 +323,17 @@ module fse_encoder_tb;
       last = first;
       while (last < expected_data.size() && !expected_last[last]) last++;
       if (last >= expected_data.size()) fail("expected stream ends inside a packet");
+
+      // Hold the expected stream to the out_bytes rule before parsing it
+      if (expected_bytes[first] != 4'd0) fail($sformatf("expected header beat %0d has out_bytes %0d", first, expected_bytes[first]));
+      if (last == first) fail($sformatf("expected packet at beat %0d has only a header", first));
+      for (int beat = first + 1; beat <= last; beat++) begin
+        if (expected_bytes[beat] == 4'd0 || expected_bytes[beat] > 4'd8)
+          fail($sformatf("expected beat %0d has out_bytes %0d inside a packet", beat, expected_bytes[beat]));
+        if (beat < last && expected_bytes[beat] != 4'd8)
+          fail($sformatf("expected beat %0d is not the last of its packet but has out_bytes %0d", beat, expected_bytes[beat]));
+      end
+
       if (expected_data[first][7:0] == 8'd2) expected_blocks++;
       if (expected_data[first][7:0] == 8'd1) begin
         section_bytes.delete();
@@ -317,6 +348,25 @@ module fse_encoder_tb;
       first = last + 1;
     end
     progress_every = (expected_blocks > 48) ? expected_blocks / 16 : 1;
+  endtask
+
+  // Find the blocks whose block-start flags disagree with their position
+  task automatic mark_start_flags();
+    bit open = 1'b0;
+    bit wrong = 1'b0;
+    int block = 0;
+    start_flag_wrong.delete();
+    foreach (input_beats[k]) begin
+      if (input_beats[k][63:62] > 2'd1) continue;
+      if (input_beats[k][57] == open) wrong = 1'b1;
+      open = 1'b1;
+      if (input_beats[k][63:62] == 2'd1 || input_beats[k][56]) begin
+        start_flag_wrong[block] = wrong;
+        block++;
+        open = 1'b0;
+        wrong = 1'b0;
+      end
+    end
   endtask
 
   // Phase classes for long output stalls
@@ -378,14 +428,21 @@ module fse_encoder_tb;
     if (stall_schedule.num() < 6) fail($sformatf("only %0d stall points found", stall_schedule.num()));
   endtask
 
+  function automatic int count_wrong_flags();
+    int total = 0;
+    foreach (start_flag_wrong[block]) total += start_flag_wrong[block];
+    return total;
+  endfunction
+
   // Prepare a stream while the block is in reset
   task automatic load_stream(string name);
     stream_name = name;
     load_inputs({case_dir, "/", name, ".in.hex"});
     load_expected({case_dir, "/", name, ".out.hex"});
     annotate_expected();
-    $display("[%s] %0d input beats, %0d expected output beats, %0d blocks",
-             name, input_beats.size(), expected_data.size(), expected_blocks);
+    mark_start_flags();
+    $display("[%s] %0d input beats, %0d expected output beats, %0d blocks, %0d of them with a wrong block-start flag",
+             name, input_beats.size(), expected_data.size(), expected_blocks, count_wrong_flags());
     in_index = 0;
     out_index = 0;
     gap_left = 0;
@@ -394,6 +451,7 @@ module fse_encoder_tb;
     packet_beat = 0;
     blocks_seen = 0;
     sections_seen = 0;
+    section_headers = 0;
     requests_seen = 0;
     bitstream_cycle = -1;
     previous_section_sequences = 0;
@@ -422,6 +480,12 @@ module fse_encoder_tb;
     $display("[%s] rst_n released at cycle %0d", stream_name, cycle);
   endtask
 
+  // Wait until the units have taken the reset, which reaches them three edges after rst_n
+  task automatic wait_unit_reset();
+    while (!unit_reset) @(negedge clk);
+    $display("[%s] units in reset at cycle %0d", stream_name, cycle);
+  endtask
+
   // Wait for a stream to finish, then check that nothing more leaves
   task automatic finish_stream();
     while (in_index < input_beats.size() || out_index < expected_data.size()) @(negedge clk);
@@ -429,6 +493,7 @@ module fse_encoder_tb;
     repeat (DRAIN_CYCLES) @(negedge clk);
     draining = 1'b0;
     if (blocks_seen != expected_blocks) fail($sformatf("%0d blocks seen, %0d expected", blocks_seen, expected_blocks));
+    if (cut_tail && !cut_tail_seen) fail("no error-6 status for the tail of the cut block");
     $display("[%s] done at cycle %0d: %0d input beats, %0d output beats, %0d blocks, %0d sections, %0d requested statuses",
              stream_name, cycle, in_index, out_index, blocks_seen, sections_seen, requests_seen);
   endtask
@@ -445,16 +510,15 @@ module fse_encoder_tb;
     in_fire = in_valid && in_ready;
     out_fire = out_valid && out_ready;
 
-    // Check the ports from the second edge in reset. The synchronizer asserts at once
-    // and each unit registers it on the first edge.
-    if (!rst_n) reset_edges = reset_edges + 1;
-    else reset_edges = 0;
-    if (reset_edges >= 2) ports_closed = 1'b1;
-    if (ports_closed) begin
+    // Check that both ports are closed in every cycle in which the units are in reset
+    if (unit_reset) begin
+      ports_closed = 1'b1;
       last_progress = cycle;
       if (out_valid) fail("out_valid high while the output logic is in reset");
-      if (in_ready && !rst_n) fail("in_ready high while the input logic is in reset");
-      if (in_ready && rst_n) begin
+      if (in_ready) fail("in_ready high while the input logic is in reset");
+    end else if (ports_closed) begin
+      last_progress = cycle;
+      if (in_ready) begin
         ports_closed = 1'b0;
         $display("[%s] in_ready high %0d cycles after rst_n released", stream_name, cycle - release_cycle);
         if (cycle - release_cycle > longint'(REOPEN_LIMIT)) fail("input port reopened late");
@@ -491,10 +555,11 @@ module fse_encoder_tb;
         if (mismatches > keep_going) fail($sformatf("output beat %0d differs", out_index));
       end
 
-      // Track packets
-      if (packet_beat == 0) begin
-        packet_kind = int'(expected_data[out_index][7:0]);
-        packet_block = int'(expected_data[out_index][23:8]);
+      // Take the packet fields from the header beat, the only beat with out_bytes 0
+      if (out_bytes == 4'd0) begin
+        packet_kind = int'(out_data[7:0]);
+        packet_block = int'(out_data[23:8]);
+        if (packet_kind == 1) section_headers++;
       end
       if (bitstream_start_sequences.exists(out_index)) begin
         bitstream_cycle = cycle;
@@ -526,10 +591,29 @@ module fse_encoder_tb;
           bitstream_cycle = -1;
         end else if (packet_kind == 2) begin
           blocks_seen++;
+          status_error = int'(out_data[47:44]);
+
+          // The cut block's tail must close as block 0 with error 6 and no section
+          if (cut_tail && blocks_seen == 1) begin
+            if (packet_block != 0 || status_error != 6 || section_headers != 0)
+              fail($sformatf("first status after reset is not error 6 for block 0 alone (block %0d, error %0d, %0d sections)",
+                             packet_block, status_error, section_headers));
+            cut_tail_seen = 1'b1;
+            $display("[%s] block 0 status: error 6 for the tail of the cut block, and no section", stream_name);
+          end
+
+          // Hold the error code to the block-start flags of the block's input beats
+          if (!start_flag_wrong.exists(packet_block))
+            fail($sformatf("status for block %0d, which the input never closed", packet_block));
+          if (start_flag_wrong[packet_block] && status_error == 0)
+            fail($sformatf("block %0d has a wrong block-start flag but reports no error", packet_block));
+          if (!start_flag_wrong[packet_block] && status_error == 6)
+            fail($sformatf("block %0d reports error 6 but its block-start flags are right", packet_block));
+
           if (blocks_seen % progress_every == 0 || blocks_seen == expected_blocks)
             $display("[%s] block %0d status: %0d bytes, %0d sequences, logs LL %0d OF %0d ML %0d, error %0d (%0d of %0d blocks, cycle %0d)",
                      stream_name, packet_block, out_data[15:0], out_data[31:16], out_data[35:32], out_data[39:36],
-                     out_data[43:40], out_data[47:44], blocks_seen, expected_blocks, cycle);
+                     out_data[43:40], status_error, blocks_seen, expected_blocks, cycle);
         end else if (packet_kind == 3) begin
           requests_seen++;
           $display("[%s] requested status: next block %0d, configuration %08h", stream_name, packet_block, out_data[28:0]);
@@ -542,7 +626,7 @@ module fse_encoder_tb;
     end
 
     // Watchdogs
-    if (stall_remaining > 0 || force_stall || draining || !rst_n) last_progress = cycle;
+    if (stall_remaining > 0 || force_stall || draining || !rst_n || unit_reset) last_progress = cycle;
     if (in_index >= input_beats.size() && out_index >= expected_data.size()) last_progress = cycle;
     if (armed && cycle - last_progress > longint'(IDLE_LIMIT)) fail($sformatf("no transfer for %0d cycles", IDLE_LIMIT));
     if (cycle > RUN_CYCLE_LIMIT) fail("run cycle limit reached");
@@ -591,42 +675,52 @@ module fse_encoder_tb;
     out_ready = next_out_ready;
   end
 
-  // Port protocol
+  // Port protocol. A beat may be withdrawn only when the output logic enters reset.
   property output_held;
-    @(posedge clk) disable iff (!rst_n || !armed)
-      out_valid && !out_ready |=> out_valid;
+    @(posedge clk) disable iff (!armed)
+      out_valid && !out_ready && !unit_reset |=> out_valid || unit_reset;
   endproperty
 
   property output_stable;
-    @(posedge clk) disable iff (!rst_n || !armed)
-      out_valid && !out_ready |=> $stable(out_data) && $stable(out_bytes) && $stable(out_last);
-  endproperty
-
-  property output_byte_count;
-    @(posedge clk) disable iff (!rst_n || !armed)
-      out_valid |-> out_bytes >= 4'd1 && out_bytes <= 4'd8;
-  endproperty
-
-  property output_upper_bytes_zero;
-    @(posedge clk) disable iff (!rst_n || !armed)
-      out_valid && out_bytes < 4'd8 |-> (out_data >> (8 * out_bytes)) == 64'd0;
-  endproperty
-
-  property ports_closed_in_reset;
     @(posedge clk) disable iff (!armed)
-      !rst_n && $past(!rst_n) |-> !in_ready && !out_valid;
+      out_valid && !out_ready && !unit_reset |=> unit_reset || ($stable(out_data) && $stable(out_bytes) && $stable(out_last));
+  endproperty
+
+  // Beat layout
+  property header_beat;
+    @(posedge clk) disable iff (!armed)
+      out_valid && header_next |-> out_bytes == 4'd0 && !out_last && out_data[63:24] == 40'd0
+                                    && out_data[7:0] >= 8'd1 && out_data[7:0] <= 8'd3;
+  endproperty
+
+  property data_beat_count;
+    @(posedge clk) disable iff (!armed)
+      out_valid && !header_next |-> out_bytes >= 4'd1 && out_bytes <= 4'd8;
+  endproperty
+
+  property data_beat_full;
+    @(posedge clk) disable iff (!armed)
+      out_valid && !header_next && !out_last |-> out_bytes == 4'd8;
+  endproperty
+
+  property data_beat_upper_zero;
+    @(posedge clk) disable iff (!armed)
+      out_valid && !header_next && out_bytes < 4'd8 |-> (out_data >> (8 * out_bytes)) == 64'd0;
   endproperty
 
   assert property (output_held)
     else $error("BENCH FAIL out_valid dropped without a transfer at cycle %0d", cycle);
   assert property (output_stable)
     else $error("BENCH FAIL output beat changed under back-pressure at cycle %0d", cycle);
-  assert property (output_byte_count)
-    else $error("BENCH FAIL out_bytes %0d outside 1 to 8 at cycle %0d", out_bytes, cycle);
-  assert property (output_upper_bytes_zero)
+  assert property (header_beat)
+    else $error("BENCH FAIL bad header beat (data %016h, out_bytes %0d, out_last %0d) at cycle %0d",
+                out_data, out_bytes, out_last, cycle);
+  assert property (data_beat_count)
+    else $error("BENCH FAIL out_bytes %0d on a beat after the header at cycle %0d", out_bytes, cycle);
+  assert property (data_beat_full)
+    else $error("BENCH FAIL out_bytes %0d on a beat that is neither header nor last at cycle %0d", out_bytes, cycle);
+  assert property (data_beat_upper_zero)
     else $error("BENCH FAIL bytes above out_bytes not zero at cycle %0d", cycle);
-  assert property (ports_closed_in_reset)
-    else $error("BENCH FAIL port open in reset at cycle %0d", cycle);
 
   // Reset in mid-traffic, then the second stream from its first cycle
   task automatic run_reset_test();
@@ -652,23 +746,33 @@ module fse_encoder_tb;
       end
     end
 
-    // Release a flowing output one edge before reset, so the skid buffer still holds beats
-    if (!stalled_reset) begin
-      force_stall = 1'b0;
-      @(negedge clk);
-      if (!(out_valid && out_ready)) fail("output not moving at the reset point");
-    end
-    $display("[%s] output beat %0d %s, input beat %0d offered", stream_name, out_index,
-             stalled_reset ? "held" : "moving", in_index);
+    $display("[%s] output beat %0d held, input beat %0d offered", stream_name, out_index, in_index);
     enter_reset();
     if (!(in_valid && out_valid)) fail("reset point lost in_valid or out_valid");
 
-    // Switch to the second stream after the first edge in reset
+    // Release a flowing output in the last cycle before the output logic enters reset,
+    // so the skid buffer still holds beats. A stalled output must stay valid until then.
     @(negedge clk);
+    if (!stalled_reset) force_stall = 1'b0;
+    @(negedge clk);
+    if (!stalled_reset && !(out_valid && out_ready)) fail("output not moving at the reset point");
+
+    // Switch to the second stream once the units are in reset
+    wait_unit_reset();
     $display("[%s] cut at output beat %0d of %0d, input beat %0d of %0d",
              stream_name, out_index, expected_data.size(), in_index, input_beats.size());
     force_stall = 1'b0;
     load_stream(second_case);
+
+    // Expect error 6 for block 0 when the second stream opens inside the cut block
+    foreach (input_beats[k]) begin
+      if (input_beats[k][63:62] > 2'd1) continue;
+      cut_tail = !input_beats[k][57];
+      break;
+    end
+    if (cut_tail)
+      $display("[%s] stream opens with the tail of the cut block, without its block-start flag", stream_name);
+
     leave_reset(RESET_CYCLES - 1 + random_below(8));
     finish_stream();
   endtask
@@ -718,12 +822,10 @@ module fse_encoder_tb;
     $display("bench: test %s, seed %0d, period %.3f ns, input gaps %0d%%, output back-pressure %0d%%, %0d idle cycles after a block opens",
              test_name, seed, period_ns, gap_percent, stall_percent, open_gap);
 
-    // Start from reset
+    // Start from reset, and judge the ports only once the units have taken it
     @(negedge clk);
     enter_reset();
-    @(posedge clk);
-    @(posedge clk);
-    @(negedge clk);
+    wait_unit_reset();
     armed = 1'b1;
 
     if (test_name == "reset") begin
@@ -735,7 +837,7 @@ module fse_encoder_tb;
         if (k > 0) begin
           @(negedge clk);
           enter_reset();
-          @(negedge clk);
+          wait_unit_reset();
         end
         load_stream(cases[k]);
         if (test_name == "stalls") schedule_stalls();

@@ -44,13 +44,16 @@ class Stream:
         self.rng = random.Random(seed)
         self.beats = []
         self.repeats = [1, 4, 8]
+        self.block_open = False
 
-    def block(self, sequences, close="flag", reserved=False):
+    def block(self, sequences, close="flag", reserved=False, start_flags=True):
         """Add one block of (literal length, match length, offset value) tuples."""
         for i, (literal_length, match_length, offset_value) in enumerate(sequences):
             end = close == "flag" and i == len(sequences) - 1
-            bits = self.rng.randrange(32) if reserved else 0
-            self.beats.append(sequence_beat(literal_length, match_length, offset_value, end, bits))
+            bits = self.rng.randrange(16) if reserved else 0
+            start = not self.block_open and start_flags
+            self.beats.append(sequence_beat(literal_length, match_length, offset_value, end, bits, start))
+            self.block_open = not end
             _, self.repeats = follow_repeats(self.repeats, literal_length, offset_value)
         if close == "packet" or not sequences:
             self.end()
@@ -60,8 +63,14 @@ class Stream:
     def open(self, sequences):
         self.block(sequences, close="none")
 
-    def end(self, noisy=False):
-        self.beats.append(end_beat(self.rng.getrandbits(62) if noisy else 0))
+    def end(self, noisy=False, start_flags=True):
+        start = not self.block_open and start_flags
+        self.beats.append(end_beat(self.rng.getrandbits(62) if noisy else 0, start))
+        self.block_open = False
+
+    def tail(self, sequences):
+        """Add the rest of a block that was cut by a reset, without its block-start flag."""
+        self.block(sequences, start_flags=False)
 
     def config(self, ll_ceiling=9, ml_ceiling=9, of_ceiling=8, window=65536, reserved=0):
         self.beats.append(config_beat(ll_ceiling, ml_ceiling, of_ceiling, window, reserved))
@@ -176,7 +185,7 @@ def random_blocks():
     return stream
 
 
-@case("edges", "empty, one-sequence, 1,024 and 1,025-sequence blocks, range limits, errors 1 to 5, RLE tables")
+@case("edges", "empty, one-sequence, 1,024 and 1,025-sequence blocks, range limits, errors 1 to 6, RLE tables")
 def edges():
     stream = Stream(202)
     rng = stream.rng
@@ -212,6 +221,15 @@ def edges():
 
     # First failing beat wins and later beats are dropped
     stream.block([(0, 3, 10), (0, 2, 10), (5000, 3, 10), (0, 3, 0), (1, 4, 20)])
+
+    # Block-start flag missing, set on a later beat, and below a range error
+    stream.tail([(0, 3, 10), (1, 4, 20)])
+    stream.end(start_flags=False)
+    stream.beats.append(sequence_beat(0, 3, 10, start=True))
+    stream.beats.append(sequence_beat(1, 4, 20, end=True, start=True))
+    stream.beats.append(sequence_beat(2, 5, 30, start=True))
+    stream.beats.append(end_beat(start=True))
+    stream.tail([(4097, 3, 10)])
 
     # Window check with lowered windows
     stream.config(window=1000)
@@ -597,9 +615,10 @@ def reset_a():
     return stream
 
 
-@case("reset_b", "second stream of the reset run, from the reset configuration and block 0")
+@case("reset_b", "second stream of the reset run, the tail of the cut block without its start flag, then block 1")
 def reset_b():
     stream = Stream(909)
+    stream.tail(stream.random_sequences(25))
     stream.status()
     stream.block([(i % 16, 3, 60000 + i) for i in range(300)])
     stream.end()

@@ -10,18 +10,19 @@ def split_packets(beats):
     packets = []
     current = None
     for index, beat in enumerate(beats):
-        assert 1 <= beat.valid_bytes <= 8, f"beat {index}: {beat.valid_bytes} bytes"
-        assert beat.data >> 8 * beat.valid_bytes == 0, f"beat {index}: bytes above out_bytes"
+        assert 0 <= beat.valid_bytes <= 8, f"beat {index}: {beat.valid_bytes} bytes"
+        assert (beat.valid_bytes == 0) == (current is None), f"beat {index}: out_bytes 0 only on a header beat"
 
         # Read a header beat
         if current is None:
-            assert beat.valid_bytes == 8 and not beat.last, f"beat {index}: bad header beat"
+            assert not beat.last, f"beat {index}: header beat marked last"
             assert beat.data >> 24 == 0, f"beat {index}: header bits 63:24 set"
             kind = beat.data & 0xFF
             assert kind in (SECTION, BLOCK_STATUS, REQUESTED_STATUS), f"beat {index}: kind {kind}"
             current = {"kind": kind, "block": beat.data >> 8 & 0xFFFF, "payload": []}
             continue
 
+        assert beat.data >> 8 * beat.valid_bytes == 0, f"beat {index}: bytes above out_bytes"
         current["payload"].append(beat)
         if beat.last:
             packets.append(finish(current))

@@ -4,11 +4,13 @@ import random
 
 import pytest
 
-from model.fse_model import EncoderModel, config_beat, end_beat, sequence_beat, status_beat
+from model.fse_model import EncoderModel, config_beat, end_beat, mark_block_starts, sequence_beat, status_beat
 from packet_parser import BLOCK_STATUS, REQUESTED_STATUS, SECTION, split_packets
 
 
-def run(beats):
+def run(beats, mark=True):
+    if mark:
+        beats = mark_block_starts(beats)
     return split_packets(EncoderModel().run(beats))
 
 
@@ -57,10 +59,25 @@ ERROR_CASES = {
 }
 
 
-@pytest.mark.parametrize("name", ERROR_CASES)
+# Block-start flags as given, not marked
+START_CASES = {
+    "tail of a cut block": ([seq(0, 3, 10), seq(1, 4, 20, end=True)], 6),
+    "end of block packet without start": ([end_beat()], 6),
+    "start set on a later beat": ([sequence_beat(0, 3, 10, start=True), sequence_beat(1, 4, 20, end=True, start=True)], 6),
+    "end of block packet with start inside a block": ([sequence_beat(0, 3, 10, start=True), end_beat(start=True)], 6),
+    "range error below start error": ([seq(4097, 3, 10, end=True)], 1),
+    "size error below start error": ([sequence_beat(2000, 48, 10, start=True), sequence_beat(2000, 49, 10, end=True, start=True)], 5),
+}
+
+
+@pytest.mark.parametrize("name", list(ERROR_CASES) + list(START_CASES))
 def test_rejected_input(name):
-    beats, code = ERROR_CASES[name]
-    packets = run(beats + [config_beat()] + CLEAN_BLOCK)
+    if name in START_CASES:
+        beats, code = START_CASES[name]
+        packets = run(beats + [config_beat()] + mark_block_starts(CLEAN_BLOCK), mark=False)
+    else:
+        beats, code = ERROR_CASES[name]
+        packets = run(beats + [config_beat()] + CLEAN_BLOCK)
 
     # Expect the status alone, then a clean block
     assert kinds(packets) == [(BLOCK_STATUS, 0), (SECTION, 1), (BLOCK_STATUS, 1)]
@@ -104,11 +121,11 @@ def test_empty_block():
     assert packets[1]["error"] == 0
     assert (packets[1]["ll_log"], packets[1]["of_log"], packets[1]["ml_log"]) == (0, 0, 0)
 
-    beats = EncoderModel().run([end_beat()])
+    beats = EncoderModel().run([end_beat(start=True)])
     assert [(b.data, b.valid_bytes, b.last) for b in beats] == [
-        (0x000001, 8, False),
+        (0x000001, 0, False),
         (0x00, 1, True),
-        (0x000002, 8, False),
+        (0x000002, 0, False),
         (0x0000_0000_0001, 8, True),
     ]
 
@@ -119,7 +136,7 @@ def test_section_beats_cover_every_length_remainder():
     while len(seen) < 8:
         count = rng.randint(2, 60)
         beats = [seq(rng.randint(0, 20), rng.randint(3, 40), rng.randint(4, 5000)) for _ in range(count)]
-        beats.append(end_beat())
+        beats = mark_block_starts(beats + [end_beat()])
         model = EncoderModel()
         output = model.run(beats)
         data = model.blocks[0].section.data
@@ -162,14 +179,16 @@ def test_ignored_bits():
     plain = [seq(3, 4, 10), seq(0, 5, 20), end_beat(), status_beat(), config_beat(6, 7, 5, 3000)]
     plain += [status_beat()]
     noisy = [
-        sequence_beat(3, 4, 10, reserved=0x1F),
-        sequence_beat(0, 5, 20, reserved=0x0A),
+        sequence_beat(3, 4, 10, reserved=0xF),
+        sequence_beat(0, 5, 20, reserved=0xA),
         end_beat((1 << 62) - 1),
         status_beat(0x2AAA_AAAA_AAAA_AAAA),
         config_beat(6, 7, 5, 3000, reserved=(1 << 33) - 1),
         status_beat(0x1555_5555_5555_5555),
     ]
-    assert EncoderModel().run(noisy) == EncoderModel().run(plain)
+    expected = EncoderModel().run(mark_block_starts(plain))
+    assert EncoderModel().run(mark_block_starts(noisy)) == expected
+    assert all(beat.valid_bytes == 0 or beat.data >> 8 * beat.valid_bytes == 0 for beat in expected)
 
 
 # Configuration

@@ -30,7 +30,7 @@ def read_outputs(name):
     lines = (CASES_DIR / f"{name}.out.hex").read_text().splitlines()
     beats = []
     for number, line in enumerate(lines, 1):
-        assert re.fullmatch(r"[0-9a-f]{16} [1-8] [01]", line), f"{name}.out.hex line {number}: {line!r}"
+        assert re.fullmatch(r"[0-9a-f]{16} [0-8] [01]", line), f"{name}.out.hex line {number}: {line!r}"
         data, valid_bytes, last = line.split()
         beats.append(OutputBeat(int(data, 16), int(valid_bytes, 16), last == "1"))
     return beats

@@ -106,7 +106,7 @@ class BlockData:
     def beats(self):
         last = len(self.sequences) - 1
         return [
-            sequence_beat(s.literal_length, s.match_length, s.offset_value, end=i == last)
+            sequence_beat(s.literal_length, s.match_length, s.offset_value, end=i == last, start=i == 0)
             for i, s in enumerate(self.sequences)
         ]
 
