@@ -16,6 +16,11 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $master -> drive flavor]} {
     continue
   }
+
+  # Leave the reset synchronizer off the chains, so that its first stage feeds only its second
+  if {[string match u_reset_sync.* [$inst getName]]} {
+    continue
+  }
   set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
   if {$twin eq "NULL"} {
     error "scan_swap: $master has no scan twin"
@@ -40,7 +45,7 @@ puts "scan_swap: $swapped flops swapped for SDFH"
 # Every remaining flop must be one the chains leave out on purpose
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match DFF* $master] && ![string match DFFASRHQN* $master]} {
+  if {[string match DFF* $master] && ![string match u_reset_sync.* [$inst getName]]} {
     error "scan_swap: [$inst getName] ($master) is left without a scan twin"
   }
 }

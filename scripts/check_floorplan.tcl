@@ -304,13 +304,16 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
   }
 }
 
-# Every flop is on a chain; the synchronizer's two flops have asynchronous set and no scan twin in the kit
+# Every flop is on a chain but the reset synchronizer's two, whose first stage must feed only its second
 set flops 0
 set exempt 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match DFFASRHQN* $master]} {
+  if {[string match u_reset_sync.* [$inst getName]] && [regexp {^(DFF|SDF)} $master]} {
     incr exempt
+    if {[string match SDF* $master]} {
+      lappend bad "[$inst getName] of the reset synchronizer is a scan flop"
+    }
   } elseif {[regexp {^(DFF|SDF)} $master]} {
     incr flops
     if {![dict exists $on_chain [$inst getName]]} {
@@ -318,8 +321,8 @@ foreach inst $cells {
     }
   }
 }
-if {$exempt > 2} {
-  lappend bad "$exempt flops with asynchronous set or reset, only the synchronizer's two may have it"
+if {$exempt != 2} {
+  lappend bad "$exempt flops in the reset synchronizer, not two"
 }
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 if {$spread > 1} {
