@@ -51,6 +51,10 @@ set_output_delay {*}$outside -max 480 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Reset
+# rst_n now reaches a data pin, which the timer counts as unconstrained unless the port has an input delay. The
+# delay gives the path a start, and the bound below still sets its limit.
+set_input_delay {*}$outside -max 420 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # rst_n is asynchronous and enters only the reset synchronizer, so bound its wire to one period.
 set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
 # rst_n enters only the first flop of the synchronizer, which samples it as data, so it keeps no hold check.

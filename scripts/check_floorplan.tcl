@@ -263,7 +263,33 @@ foreach net {VDD VSS} {
 }
 verdict supplies [expr {![llength $bad]}] "[llength $bad] problems [join [lrange $bad 0 9] {, }]"
 
-# Scan: follow each chain from scan_in through SI and QN to scan_out
+# Scan: follow each chain from scan_in through SI and QN to scan_out, across the buffers that repair adds
+proc chain_loads {net} {
+  set pins {}
+  set ports {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ports [$bterm getName]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend pins $inst
+      } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $pins $ports]
+}
+
 set on_chain {}
 set lengths {}
 set bad {}
@@ -276,14 +302,9 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
       lappend bad "chain $chain breaks after $length flops"
       break
     }
-    if {[lsearch -exact [lmap b [$net getBTerms] {$b getName}] "scan_out\[$chain\]"] >= 0} {
+    lassign [chain_loads $net] next ports
+    if {"scan_out\[$chain\]" in $ports && ![llength $next]} {
       break
-    }
-    set next {}
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend next [$iterm getInst]
-      }
     }
     if {[llength $next] != 1} {
       lappend bad "chain $chain has [llength $next] SI loads after $length flops"
