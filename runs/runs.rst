@@ -6,7 +6,11 @@ hold is the worst of SS and FF, and area is the placed standard-cell area
 without macros or taps (with taps for run 2). The RTL commit is the one
 the run synthesized.
 Run 8 was stopped in its fourth routing pass, and its DRC count is the
-router's after its first pass (2,787 after the third).
+router's after its first pass (2,787 after the third). Run 9 started from
+run 6's clock tree in a separate build folder. Run 10's slack and hold are
+the flow's own on extracted parasitics after the final stage, and its DRC
+count is the router's at the end of detailed routing; sign-off's own
+figures for it are in :doc:`r10_full_pass`.
 
 ===  ==========  ==============  ======  ==========  =====  ========  ======  ==========  =======================
 Run  RTL commit  Stage reached   WNS     TNS         Hold   Overflow  DRC     Area (um2)  Record
@@ -19,4 +23,6 @@ Run  RTL commit  Stage reached   WNS     TNS         Hold   Overflow  DRC     Ar
 6    d1682ab     clock tree      +22.1   0           +6.5   n/a       n/a     10,294      :doc:`r06_route`
 7    d1682ab     global route    +13.4   0           +9.5   0         n/a     10,337      :doc:`r06_route`
 8    d1682ab     detailed route  n/a     n/a         n/a    0         22,379  10,337      :doc:`r08_logic_checks`
+9    d1682ab     global route    +12.0   0           +10.0  0         n/a     10,351      :doc:`r09_groute_layers`
+10   cb73df0     GDS             +22.0   0           +0.6   0         0       10,367      :doc:`r10_full_pass`
 ===  ==========  ==============  ======  ==========  =====  ========  ======  ==========  =======================

@@ -38,7 +38,7 @@ signoff: $(OUT)/final.odb $(CHECKS)/final.v
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the command and every own check passed"
 
-# Layout picture for the README, written by the placement stage and reduced to 16 colours
+# Layout picture for the README, written by the detailed-route stage and reduced to 16 colours
 .PHONY: picture
-picture: $(OUT)/place.odb
-	convert $(OUT)/reports/place.png -colors 16 -depth 8 PNG8:runs/place.png
+picture: $(OUT)/route.odb
+	convert $(OUT)/reports/route.png -colors 16 -depth 8 PNG8:runs/route.png
