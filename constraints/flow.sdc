@@ -57,8 +57,13 @@ set_multicycle_path -setup 9 -from [get_ports {scan_enable scan_mode}]
 set_multicycle_path -hold 8 -from [get_ports {scan_enable scan_mode}]
 
 # Reset
+# rst_n reaches a data pin of the synchronizer, which the timer counts as unconstrained unless the port has an
+# input delay. The delay gives the path a start, and the bound below still sets its limit.
+set_input_delay {*}$outside -max 420 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # rst_n is asynchronous, so bound its wire to one period. With scan_mode free, the bypass into the unit resets
 # is bounded the same way.
 set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
-# The synchronizer releases the reset on clk, so rst_n keeps no hold check.
+# In the functional mode the synchronizer samples rst_n as data, so rst_n keeps no hold check here; the ECO stage
+# times it for hold as the tester drives it in scan shift.
 set_false_path -hold -from [get_ports rst_n]

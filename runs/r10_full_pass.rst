@@ -148,3 +148,13 @@ Own checks on the same database
 The RC fit ran on this run's routed database, so its values
 (``flow/settings/rc_fitted.tcl``) can only be used by the next run. They
 lower M2 from 46.2 to 24.6 ohm/um and 0.185 to 0.122 fF/um.
+
+The flow constraints now give ``rst_n`` the same input delay as the
+functional ones. With them the floorplan check passes its constraints item
+on the placed database of this run:
+
+.. code-block:: text
+
+   PASS constraints: check_setup found 0 lines of problems
+
+Every stage from the floorplan on reruns with that change.
