@@ -62,9 +62,9 @@ under each bump (``signoff/power_sources.toml``, written by ``make
 power-sources``). If the controller's bumps sit farther apart, the drop
 inside the block grows. The controller's grid adds its own drop on top, so
 budget the share of the top level against the block's measured drop, which
-the README gives. The nine macros draw
-19.5 mW in the sign-off power analysis (3 mW per 256 x 128 and 1.5 mW per
-128 x 64).
+the README gives. Sign-off adds 3 mW per 256 x 128 SRAM and 1.5 mW per
+128 x 64 regfile (19.5 mW in all) to the macros' own Liberty power. On the
+workload of run 10 the nine macros draw 54.6 mW of the block's 63.9 mW.
 
 Test
 ----
