@@ -64,6 +64,5 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # rst_n is asynchronous, so bound its wire to one period. With scan_mode free, the bypass into the unit resets
 # is bounded the same way.
 set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
-# In the functional mode the synchronizer samples rst_n as data, so rst_n keeps no hold check here; the ECO stage
-# times it for hold as the tester drives it in scan shift.
+# In the functional mode the synchronizer samples rst_n as data, so rst_n keeps no hold check here.
 set_false_path -hold -from [get_ports rst_n]

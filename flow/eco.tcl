@@ -14,13 +14,6 @@ set block [ord::get_db_block]
 foreach corner {SS FF} {
   read_spef -corner $corner $out/route.spef
 }
-
-# Time rst_n for hold as the tester drives it in scan shift, synchronous to clk
-# The flow constraints treat rst_n as asynchronous, with no hold check, so the flow never repairs its paths. In
-# scan_shift sign-off times them, and on run 10 the synchronizer's first stage missed hold by 78 ps and
-# u_table_builder.reset by 14 ps.
-unset_path_exceptions -hold -from [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
 tee -variable electrical_log {report_check_types -max_slew -max_capacitance -violators}
 set electrical [regexp -all -line {VIOLATED} $electrical_log]
 set setup [scene_slack SS max]

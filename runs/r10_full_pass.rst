@@ -158,3 +158,37 @@ on the placed database of this run:
    PASS constraints: check_setup found 0 lines of problems
 
 Every stage from the floorplan on reruns with that change.
+
+ECO round on rst_n, taken back
+------------------------------
+
+To repair the scan-shift hold misses, the ECO stage was given the hold
+check on ``rst_n`` that ``scan_shift`` makes (``unset_path_exceptions -hold``
+and a minimum input delay of 0). The round inserted 33 hold buffers, and
+its detailed route rerouted the whole block in 60 minutes to 0 markers:
+
+.. code-block:: text
+
+   eco: setup 22.0 ps at SS, hold -75.0 ps, 0 slew and capacitance violations
+   [INFO RSZ-0032] Inserted 33 hold buffers.
+   metrics: eco wns_ss=22.1 tns_ss=0.0 wns_ff=313.7 tns_ff=0.0 hold_ss=17.1 hold_ff=4.4 port_skew=27.2 overflow=na drc=0 area=10369.7
+
+The finish stage, run on that database with the flow constraints that
+now give ``rst_n`` an input delay, then found the functional bound on
+``rst_n`` missed by 179 ps:
+
+.. code-block:: text
+
+   metrics: final wns_ss=-178.8 tns_ss=-1100.0 wns_ff=228.3 tns_ff=0.0 hold_ss=17.1 hold_ff=4.8 port_skew=27.7
+
+Seven of the hold buffers went on the ``rst_n`` trunk ahead of the split
+between the synchronizer and the scan-mode bypass, about 200 ps in all.
+The input delay of ``rst_n`` counts from the mean clock arrival (370 ps
+at SS) while its one-period bound ignores the capture clock's latency, so
+that bound leaves only about 320 ps for the wire. The functional
+constraints of sign-off carry the same input delay, so sign-off would see
+the same miss. The ``rst_n`` lines were taken out of the ECO stage again,
+and no sign-off run was made on that database. The hold misses of
+``rst_n`` in ``scan_shift`` stay open. They need constraints that give the
+flow the scan-shift hold check on ``rst_n`` from placement on, and a bound
+for the functional mode that does not count the clock latency twice.

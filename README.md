@@ -19,8 +19,8 @@ Figures come from run 10 (`runs/r10_full_pass.rst`), which built RTL
 cb73df0 with the flow of commit db46118 (its finish stage from 169957f),
 and from the sign-off command's whole run on that final database
 (`runs/signoff.csv`), unless the last column names another source. The
-committed flow differs from run 10's in the ECO stage (88b8006) and the
-flow constraints (a12fa0c), so `make` reruns from the floorplan.
+committed flow differs from run 10's in the flow constraints (a12fa0c,
+an input delay on `rst_n`), so `make` reruns from the floorplan.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -62,7 +62,7 @@ Closed:
 Open (each listed in `signoff/pending` with its figure):
 - Static IR drop is 39.1% on VDD and 19.0% on VSS when the supplies are fed at 16 um bumps 50 um apart (`signoff/power_sources.toml`). The grid has vertical M9 straps and no horizontal strap above M2, so a strap that no bump covers is fed only through the M1 and M2 rails. The grid needs horizontal M8 straps, which pdngen refused earlier because they cut the rails off from M9 (PDN-0179), or a bump on every strap.
 - The kit's DRC deck finds 11,238 V6.S.1-2-3 markers (via6 spacing), all in the power grid's via stacks. The grid's `add_pdn_connect` needs a wider `-cut_pitch` for V6, which changes the grid and reruns the flow from the power grid.
-- Hold in `scan_shift` failed on the paths from `rst_n` (-78.0 ps at SS to the synchronizer's first stage, -14 ps to `u_table_builder.reset`), because the flow constraints treat `rst_n` as asynchronous. The ECO stage now times `rst_n` for hold and inserted 33 hold buffers. Its detailed route had not finished when this was written, so the ECO database has had no sign-off run.
+- Hold in `scan_shift` fails on the paths from `rst_n` (-78.0 ps at SS to the synchronizer's first stage, -14 ps to `u_table_builder.reset`), because the flow constraints treat `rst_n` as asynchronous and no stage repairs these paths. An ECO round that timed them fixed hold, but put 200 ps of buffers on the `rst_n` trunk and broke the functional one-period bound on `rst_n` by 179 ps, so it was taken back (`runs/r10_full_pass.rst`). The constraints need the scan-shift hold check on `rst_n` from placement on, and a functional bound that does not count the clock latency twice.
 - The sign-off `rtl` check is open. Keeping the unit reset registers apart cut the differing registers from 9,561 of 9,972 to 2,461 of 10,451, but synthesis still merges registers that hold equal values in two units (the OF transform's token with the LL one, the two spreaders' `double_step`).
 - The RC fit meets the capacitance bar (+3.5%) but not the slack bar (176 of 500 endpoints more than 15 ps off). The fitted values (`flow/settings/rc_fitted.tcl`, from run 10) are not yet used by the stages before routing, because that reruns the flow from the floorplan.
 - The stage-margin check misses at global route by 0.2 ps.
