@@ -93,7 +93,7 @@ $(OUT)/reports/ir.txt: $(OUT)/reports/ir.hash
 	$(call back_end_run,flow/ir.tcl,,ir)
 
 # Analyses of the back end
-.PHONY: rc-fit rc-split check-rc-fit check-margins slvt-share power-sources
+.PHONY: rc-fit rc-fit-paths rc-split check-rc-fit check-margins slvt-share power-sources
 
 # Bump feed points for sign-off's drop analysis, which the power-grid stage writes from its grid
 power-sources:
@@ -102,6 +102,9 @@ power-sources:
 
 rc-fit: $(OUT)/route.odb
 	$(call back_end_run,scripts/fit_rc.tcl,,rc_fit)
+
+rc-fit-paths: $(OUT)/route.odb
+	$(call back_end_run,scripts/fit_rc_paths.tcl,,rc_fit_paths)
 
 rc-split: $(OUT)/route.odb
 	$(call back_end_run,scripts/rc_fit_split.tcl,,rc_split)

@@ -179,7 +179,7 @@ if {$setup < 0 || $hold < $eco(hold_margin) || $electrical} {
       error "eco: detailed route failed: $failure"
     }
     foreach {line pin} $pins {
-      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+      set inst [$block findInst [file dirname $pin]]
       if {$inst eq "NULL"} {
         error "eco: no cell for the pin $pin"
       }

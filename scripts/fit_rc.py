@@ -55,16 +55,24 @@ def read_values(path):
 
 
 def solve(rows, targets):
-    """Least squares by the normal equations and Gaussian elimination."""
+    """Least squares by the normal equations."""
     size = len(rows[0])
     matrix = [[sum(row[i] * row[j] for row in rows) for j in range(size)] for i in range(size)]
     vector = [sum(row[i] * target for row, target in zip(rows, targets)) for i in range(size)]
+    return eliminate(matrix, vector)
+
+
+def eliminate(matrix, vector):
+    """Solve a square system by Gaussian elimination with partial pivoting."""
+    size = len(vector)
+    matrix = [list(row) for row in matrix]
+    vector = list(vector)
     for column in range(size):
         pivot = max(range(column, size), key=lambda r: abs(matrix[r][column]))
         matrix[column], matrix[pivot] = matrix[pivot], matrix[column]
         vector[column], vector[pivot] = vector[pivot], vector[column]
         if matrix[column][column] == 0:
-            sys.exit("fit_rc: the layers' lengths are not independent")
+            sys.exit("fit_rc: the system is singular")
         for row in range(column + 1, size):
             factor = matrix[row][column] / matrix[column][column]
             for j in range(column, size):
