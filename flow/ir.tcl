@@ -1,17 +1,19 @@
 # Static drop
 
-source $::env(KIT)/kit.tcl
 source flow/drop.tcl
 
 set out $::env(OUT)
 set power_table $::env(POWER_TABLE)
 set_thread_count 8
-suppress_message STA 1212
 
-foreach lib [concat $kit(libs,TT) $kit(macro_libs)] {
-  read_liberty $lib
-}
+# Read no Liberty, so that the solver draws only the power set below. With Liberty it adds every cell's own
+# timer power on top, 3.2 W without the clock, and reports only the set 64 mW as its total.
 read_db $out/final.odb
+
+# Give set_layer_rc in check_drop the kohm and um that the Liberty would have set. Left in ohm and m, it takes
+# the M8 and M9 values 1e9 times too low, near a short, and the drop reads a third of its value.
+set_cmd_units -resistance kOhm -distance um
+
 set block [ord::get_db_block]
 
 # Find the instances by their names without escapes, as the power table writes them
@@ -43,3 +45,6 @@ puts [format "ir: %d instances draw %.2f mW" $count [expr {$total * 1e3}]]
 # Solve each supply fed at the bumps
 write_bumps $block $out
 check_drop final $out default
+
+# Record the pass for make
+file copy -force $out/reports/final_drop.txt $out/reports/ir.txt

@@ -25,6 +25,9 @@ set input_groups {in_valid in_data out_ready scan_in}
 set output_groups {in_ready out_data out_bytes out_last out_valid scan_out}
 set stream_groups {in_valid in_data out_ready in_ready out_data out_bytes out_last out_valid}
 
+# Output load in fF at which the model's clock-to-output is read
+set output_load 10.0
+
 proc port_group {name} {
   return [regsub {\[\d+\]$} $name {}]
 }
@@ -78,6 +81,7 @@ if {$part in {block nominal}} {
 
 if {$part eq "nominal"} {
   unset_timing_derate
+  set_load $output_load [all_outputs]
   set mean [mean_clock_arrival clk]
   dict set nominal mean_arrival $mean
   dict set nominal slack [port_slacks]
@@ -464,7 +468,6 @@ set input_budget 420.0
 set output_budget 480.0
 set setup_uncertainty 35.0
 set hold_uncertainty 8.0
-set output_load 10.0
 
 # Distance allowed between the model's slack and the block's nominal slack in ps
 # Both count without derates and port drivers, so the block's own slack differs from the model's by what the nominal
