@@ -34,6 +34,8 @@ signoff: $(OUT)/final.odb $(CHECKS)/final.v
 	$(MAKE) check-rc-fit || failed="$$failed check-rc-fit"; \
 	$(MAKE) check-margins || failed="$$failed check-margins"; \
 	$(MAKE) slvt-share || failed="$$failed slvt-share"; \
+	$(MAKE) check-views || failed="$$failed check-views"; \
+	$(MAKE) ir || failed="$$failed ir"; \
 	STAGE=final $(OPENROAD) scripts/check_floorplan.tcl || failed="$$failed check-floorplan"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the command and every own check passed"
