@@ -3,6 +3,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/fse_encoder.toml
 SIGNOFF_CORES ?= 8
+CHECKS ?= build/checks
 
 .PHONY: model-test vectors-check function early signoff-early
 
