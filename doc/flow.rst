@@ -236,7 +236,12 @@ Note that the router then passes over the whole block (about 25 minutes a
 pass in run 11). When it stops on a pin without an access point
 (DRT-1231), which can happen on a net that no repair touched, the stage
 destroys the wires of that cell's nets and routes again, up to
-``eco(route_attempts)`` times. This path has not run since the change.
+``eco(route_attempts)`` times. In run 12 the stage repaired 174 endpoints
+with 172 hold buffers, the router stopped once on the scan-enable pin of a
+flop that no repair had touched, and the second route, after the wires of
+that flop's five nets were destroyed, ended with no markers in 54 minutes.
+The hold buffers were placed for 10 ps on the global-route estimate, and
+the extraction after the route read 6.7 ps at FF.
 
 The finish stage fills the rows, writes the database and the DEF, streams
 the GDS through KLayout with the memories as black boxes (the kit ships no
@@ -252,9 +257,12 @@ Views
 corner's Liberty model and SPEF come from a session with only that corner
 loaded, because a second corner would lend its clock-to-output to the view.
 The model is written from the functional constraints without
-``set_driving_cell``, because ``write_timing_model`` folds the clock port's
-driving cell into every arc and the top level would count it twice. The
-tree's latency is inside the arcs. The views are listed in
+``set_driving_cell`` and ``set_load``. ``write_timing_model`` folds the
+clock port's driving cell into every arc, and it times each output at the
+constraints' load and then adds the output driver's delay from no load up
+to the table's load, so a load left in the constraints is counted twice
+(30 ps at SS on ``in_ready`` with 10 fF). The top level would count the
+driving cell twice too. The tree's latency is inside the arcs. The views are listed in
 :doc:`integration`.
 
 Checks
@@ -297,19 +305,21 @@ floorplan check's constraints item failed on run 10's real results.
 ``slvt-share`` and the floorplan check's other items have never been seen
 to fail.
 
-The own checks on run 11's final database gave these results:
+The own checks on the final databases of runs 11 and 12 gave these
+results:
 
-===============  ===============================================================
-Check            Run 11
-===============  ===============================================================
-scan flush       all 8 chains flush
-gated timing     pass
-SLVT share       16 of 77,271 cells, cap 28%
-RC fit           capacitance +4.0% (limit 5%), 298 of 500 endpoints over 15 ps
-stage margins    fail at placement (8.3 ps against a window up to +5.9 ps)
-floorplan check  pass
-views read-back  fail on the outputs' port budgets (up to 46 ps, tolerance 12.8)
-===============  ===============================================================
+===============  ==========================================  ============================================
+Check            Run 11                                      Run 12, after its ECO
+===============  ==========================================  ============================================
+scan flush       all 8 chains flush                          all 8 chains flush
+gated timing     pass                                        pass, 12,902 inputs
+SLVT share       16 of 77,271 cells, cap 28%                 75 of 77,595 cells
+RC fit           +4.0%, 298 of 500 endpoints over 15 ps      +1.1%, 385 of 500 endpoints over 15 ps
+stage margins    fail at placement (8.3 against up to 5.9)   pass (window -12.2 to +17.8 ps)
+floorplan check  pass                                        pass
+views read-back  fail on the outputs (up to 46 ps)           pass (within 8.6 ps, tolerance 12.1)
+``make ir``      not run                                     1.50% VDD, 0.70% VSS
+===============  ==========================================  ============================================
 
 Reruns and the build folder
 ---------------------------
@@ -408,8 +418,43 @@ to the same extraction it was fitted to. Run 11 used run 10's fit (298 of
 the data part carries the difference (run 12: 23.6 ps optimistic on
 average, clock part -2.1 ps). A least-squares fit of every net's totals
 lets the many short nets decide the values, so it matches the capacitance
-but not the critical paths. Weight the nets of the worst paths, or fit the
-path delays, when you fit a new block.
+but not the critical paths.
+
+``make rc-fit-paths`` fits the path delays instead. ``scripts/fit_rc_paths.tcl``
+takes the 500 worst setup endpoints on the extraction, as the check does,
+times them on the estimate with the values in use, and again with each
+layer's R and then its C raised by 20% (M2 to M7, 13 estimates in about 15
+minutes). ``scripts/fit_rc_paths.py`` then solves a damped least squares
+for the relative change of each value that brings the estimated slacks to
+the extracted ones, with the total wire capacitance held to the
+extraction's. The damping (1% of the mean squared sensitivity) keeps the
+values finite, and without it M7's capacitance fits below zero. The script
+times the endpoints once more on the fitted values and reports the result.
+Like ``make rc-fit``, it writes ``flow/settings/rc_fitted.tcl`` unless
+``RC_FITTED=`` names another file.
+
+=================================  ========  =================  ===========
+Fit, checked on                    Largest   Over 15 ps of 500  Capacitance
+=================================  ========  =================  ===========
+run 11's fit, run 12 (as used)     +44.5 ps  385                +1.1%
+path fit from run 12, run 12       -32.0 ps  37                 0.0%
+run 11's fit, run 11               +44.1 ps  287                +1.2%
+path fit from run 12, run 11       -51.8 ps  163                0.0%
+=================================  ========  =================  ===========
+
+On run 12 the mean difference fell from +23.1 to +0.2 ps. Run 11's
+database was not used for the path fit, so its row shows how the fit
+carries to another placement of the block.
+
+The path fit moves the values far from a wire's physical R and C (M2's
+capacitance -40%, M3's resistance +77%), because it also absorbs the
+difference between the global routes and the detailed routes on each
+layer. It is not in the flow yet. Run 13 used it from the floorplan on and
+stopped at the placement's drop check (section Drop check), since
+``set_layer_rc`` also sets the layer resistance that the drop analysis
+reads. The 37 endpoints that it leaves over 15 ps on run 12 differ from
+their extraction by up to 32 ps in both directions, which no per-layer
+value can follow.
 
 To fit a new block:
 
@@ -471,7 +516,19 @@ final   +5.9         2       +3.9               0.0 to 30.0
 ======  ===========  ======  =================  ==============
 
 Placement missed by 2.4 ps. Run 10 (signed off at +22.0 ps) missed at
-global route by 0.2 ps.
+global route by 0.2 ps. Run 12, with the margins above, was signed off at
++17.8 ps, and every stage fell inside its window of -12.2 to +17.8 ps:
+
+======  ===========  ======  =================  ==============
+Stage   Stage slack  Margin  Slack less margin  Margin allowed
+======  ===========  ======  =================  ==============
+place   +57.6        55      +2.6               39.8 to 69.8
+cts     +46.2        37      +9.2               28.4 to 58.4
+groute  +34.0        29      +5.0               16.2 to 46.2
+route   +17.6        10      +7.6               -0.2 to 29.8
+eco     +17.8        10      +7.8               0.0 to 30.0
+final   +17.8        10      +7.8               0.0 to 30.0
+======  ===========  ======  =================  ==============
 
 To set the margins of a new block, start from these values, run to
 ``make final``, sign off and run ``make check-margins``. Move each margin
@@ -528,7 +585,25 @@ above the extraction rules' values, so the figure is not optimistic. The grid st
 their Liberty power plus 3 mW for each 256 x 128 and 1.5 mW for each
 128 x 64. Placement adds the plan's 40 mW of logic, spread by cell area.
 After sign-off's power run, ``make ir`` solves the final database at the
-workload's power of each instance.
+workload's power of each instance, from sign-off's power table plus the
+memories' specified power. Its session reads no Liberty, because the
+solver adds every cell's Liberty power to the power set on it (3.2 W
+without a clock) and reports only the set total. Without Liberty it also
+sets the command units (kohm, um) that ``set_layer_rc`` assumes, or M8 and
+M9 would be solved as near shorts. On run 12 it first read 32.1%, from the
+Liberty power.
+
+Note two known faults of the grid and placement stages' analyses. Both
+stages read Liberty for timing, so the solver also counts each cell's own
+timer power, about 15 mW of logic at SS, on top of what the stage sets.
+And ``set_layer_rc`` sets the layer resistance that the solver reads, so
+M1 to M7 are solved at the estimates' fitted values (M2 at 0.290 ohm a
+square, where sign-off takes 0.832). A fit of the R and C to the setup
+paths (section Wire parasitics before routing) raised M3 by 77% and the
+placement drop to 2.64% in run 13. With the sheet values that sign-off
+takes, a probe of run 13's placement read 3.09%, because the plan's 40 mW
+of logic is about four times the workload's 9.6 mW. Neither fault is
+repaired in the stages yet.
 
 ==========================================  =====  =====
 Analysis                                    VDD    VSS
@@ -539,6 +614,8 @@ run 10, sign-off, fed at the bumps          39.1%  19.0%
 run 11, grid stage, memories only           1.49%  0.68%
 run 11, placement, 40 mW of logic on top    2.29%  1.77%
 run 11, sign-off on the routed database     1.51%
+run 12, ``make ir`` on the final database   1.50%  0.70%
+run 12, sign-off on the final database      1.51%  0.91%
 ==========================================  =====  =====
 
 Run 10's grid had no strap above M2 running east to west, so a strap that

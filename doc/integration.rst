@@ -5,9 +5,9 @@ These notes are for the owner of the compression engine that places
 ``fse_encoder``. The controller carries eight copies of the block, one per
 match finder, each between its match finder on the input side and the frame
 writer on the output side. Figures name the run that gave them. The
-sign-off command passes on run 11's final database
-(``runs/r11_mesh.rst``), and three of the project's own checks are still
-open (see :doc:`release_notes`).
+sign-off command passes on run 12's final database
+(``runs/r12_margins.rst``), and one of the project's own checks, the fit
+of the wire estimates, is still open (see :doc:`release_notes`).
 
 Views
 -----
@@ -27,22 +27,23 @@ File                                                      Contents
                                                           the arcs
 ``fse_encoder_SS.spef``, ``_TT.spef``, ``_FF.spef``       extraction of each corner
 ``fse_encoder_func.sdc``, ``fse_encoder_scan_shift.sdc``  constraints of each mode, as the built tree resolves them
-``fse_encoder_model.sdc``                                 the functional constraints without ``set_driving_cell``, from
-                                                          which the models were written
+``fse_encoder_model.sdc``                                 the functional constraints without ``set_driving_cell`` and
+                                                          ``set_load``, from which the models were written
 ========================================================  =================================================================
 
-The models leave out the clock port's driving cell, because
-``write_timing_model`` would fold it into every arc and your timing would
-count it twice. Time the engine with the model of each corner as it is, and
-do not add the block's clock latency again. No top-level route or timing
-run has used these views yet.
+The models leave out the clock port's driving cell and the outputs' 10 fF
+load, because ``write_timing_model`` would fold the driver into every arc
+and count the load twice. They carry no derate, so apply your own OCV
+derates to them. Time the engine with the model of each corner as it is,
+load each output as it is loaded in the engine, and do not add the block's
+clock latency again. No top-level route or timing run has used these views
+yet.
 
-Note that the models keep the block's 5% late derate on their
-clock-to-output arcs. On run 11, the SS model's clock-to-output of
-``in_ready`` is 593.5 ps, where the block itself gives 587.5 ps with the
-derate and about 560 ps without it. The outputs' models are therefore
-pessimistic by up to 46 ps at SS, and ``make check-views`` fails on them.
-The inputs' setup and hold constraints agree with the block within 12.8 ps.
+On run 12's final database, the SS model's ports agree with the block's
+own timing without derates within 8.6 ps (``make check-views``, tolerance
+12.1 ps). The SS model's clock-to-output of ``in_ready`` is 582.9 ps at 10
+fF. Views written before commit 9ca759d counted the load twice and were up
+to 46 ps pessimistic on the outputs.
 
 Placement in the engine
 -----------------------
@@ -112,16 +113,16 @@ the block samples it as data in two flops. The constraints give it the same
 one period and check no hold in ``func``. In ``scan_shift`` it is timed like
 any other test input.
 
-The clock tree of run 11, at sign-off:
+The clock tree of run 12, at sign-off:
 
 ==============================================  =======================
-Figure                                          Run 11, sign-off
+Figure                                          Run 12, sign-off
 ==============================================  =======================
-mean clock arrival at the registers, SS / FF    321.7 / 190.6 ps
-port registers from the mean clock arrival, SS  30.9 ps (limit 55.5 ps)
-port registers from the mean clock arrival, FF  31.2 ps (limit 55.5 ps)
-setup slack, ``func`` at SS                     +5.9 ps
-hold slack, ``func`` at SS / FF                 +10.4 / +2.7 ps
+mean clock arrival at the registers, SS / FF    323.7 / 192.0 ps
+port registers from the mean clock arrival, SS  22.1 ps (limit 55.5 ps)
+port registers from the mean clock arrival, FF  21.3 ps (limit 55.5 ps)
+setup slack, ``func`` at SS                     +17.8 ps
+hold slack, ``func`` at SS / FF                 +11.7 / +6.7 ps
 ==============================================  =======================
 
 The limit on the port registers is 5% of the period.
@@ -228,12 +229,12 @@ Memory                  Count  Added power, each
 ``fakeregfile_128x64``  5      1.5 mW
 ======================  =====  =================
 
-That is 19.5 mW in all. On the workload of run 11 the nine memories drew
+That is 19.5 mW in all. On the workload of run 12 the nine memories drew
 54.6 mW of the block's 64.2 mW at TT, about 92 mA at 0.7 V, or about 6 mA a
 bump (:doc:`specification`, section Power).
 
-The block's signed-off drop on run 11's final database, fed at the bumps
-above, is 10.59 mV (1.51% of 0.7 V) on VDD and 6.37 mV (0.91%) on VSS.
+The block's signed-off drop on run 12's final database, fed at the bumps
+above, is 10.6 mV (1.51% of 0.7 V) on VDD and 6.39 mV (0.91%) on VSS.
 Budget the engine's share on each rail as 2.5% less the block's drop on
 that rail, which leaves about 1.0% on VDD and 1.6% on VSS.
 
@@ -263,7 +264,8 @@ Run 10 put 10,513 flops on the chains, every flop of the block but two, and
 all eight chains of its final netlist flush a pattern in gate simulation
 (``make scan-flush``). Run 11, whose synthesis keeps every register apart,
 swapped 10,643 flops for scan flops, and all eight of its chains flush on
-its final netlist.
+its final netlist. Run 12's chains have run 11's lengths, and all eight
+flush on its final netlist too.
 
 =================  ==================================================================
 Pin                Use
@@ -282,6 +284,6 @@ only the second, as a synchronizer must. Scan therefore neither loads nor
 observes them, and in test modes the bypass takes them out of the reset
 path. The memories have no test logic of their own.
 
-Run 11's sign-off met setup in ``scan_shift`` with +5.40 ns and hold with
-+2.7 ps, the paths from ``rst_n`` included, and every data and scan input
+Run 12's sign-off met setup in ``scan_shift`` with +5.54 ns and hold with
++6.7 ps, the paths from ``rst_n`` included, and every data and scan input
 behind a clock gate has a hold check (``make gated-timing``).

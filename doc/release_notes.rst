@@ -1,22 +1,23 @@
 Release notes
 =============
 
-Release 1.0
+Release 1.1
 -----------
 
-Release 1.0 is commit 8180bec.
+Release 1.1 is the commit named in the README's section Release 1.1.
 
-Release 1.0 of ``fse_encoder`` is the Zstandard sequences-section encoder
+Release 1.1 of ``fse_encoder`` is the Zstandard sequences-section encoder
 of one compression engine, for ASAP7 at 900 MHz, as one flat block with
 nine SRAMs. It takes the sequences of a 4 KiB block on a 64-bit stream and
 sends the block's sequences section on a 64-bit stream at two cycles a
 sequence.
 
-The sign-off command passes on run 11's final database
-(``runs/r11_mesh.rst``). Three of the project's own checks fail on that
-run, so ``make signoff`` fails and the release bars were not applied. What
-stays open is listed under `Sign-off status`_. Figures in these notes come
-from run 11's final database unless they name another source.
+The sign-off command passes on run 12's final database
+(``runs/r12_margins.rst``), which ``make signoff`` checked together with
+every own check. One own check, the fit of the wire estimates to the
+extraction, fails after four attempts and stays listed, so the release bars
+were not applied. Figures in these notes come from run 12's final database
+unless they name another source.
 
 Contents
 --------
@@ -51,34 +52,33 @@ the block-start flag (error 6) and marks header beats with ``out_bytes`` 0
 Sign-off status
 ---------------
 
-The whole sign-off run on run 11's final database, in both modes, ended
-with ``SIGNOFF PASS fse_encoder: 28 passed``. Every stage up to detailed
-routing ran with the flow of commit 819ea21, and the ECO and finish stages
-with that of commit a95c319, after the first ECO had stopped on DRT-1231 in
-its reroute. These items stay open:
+Run 12 ran the flow from an empty build folder to detailed routing. Its
+ECO stage then ran again with the hold margin of this release, which
+repaired 174 endpoints with 172 buffers and rerouted the block, and the
+finish stage followed. The stages before the ECO keep the content of this
+release's inputs, so ``make final`` rebuilds the same database. The whole
+sign-off run in both modes ended with ``SIGNOFF PASS fse_encoder: 28
+passed``, and ``make signoff`` ended with ``signoff: failed:
+check-rc-fit``. Every other own check passed: scan flush, four-state reset,
+gated timing, floorplan, SLVT share, stage margins, the views' read-back and
+the flow's own drop analysis.
 
 ===============  ====================================================================
 Item             State
 ===============  ====================================================================
-stage margins    placement 2.4 ps above the signed-off slack; the margins are now
-                 derived from run 11's losses and no signed run has used them
-RC fit           298 of 500 endpoints over 15 ps, capacitance +4.0%; the data
-                 paths carry the error
-views            ``make check-views`` fails on the outputs' port budgets, because
-                 the SS model's clock-to-output arcs carry the late derate
-clean run        no single clean run of the current flow has been signed off. Run 12,
-                 from an empty build folder, missed hold by 3.4 ps at one port at FF
-                 (``runs/r12_margins.rst``)
+RC fit           385 of 500 endpoints over 15 ps on run 12, capacitance +1.1%. A fit
+                 of the path delays leaves 37 on the run that it was fitted to, and
+                 has not been used by a run that routed (``runs/r13_path_fit.rst``)
 ===============  ====================================================================
 
 ==========================================  =================================================
-Figure                                      Run 11, final database
+Figure                                      Run 12, final database
 ==========================================  =================================================
-setup slack, ``func`` at SS                 +5.9 ps
-setup slack, ``scan_shift`` at SS           +5.40 ns
-hold slack, worst mode and corner           +2.7 ps (FF)
-port registers from the mean clock arrival  30.9 ps at SS (limit 55.5 ps)
-static drop at the bumps                    10.59 mV, 1.51% (limit 2.5%)
+setup slack, ``func`` at SS                 +17.8 ps
+setup slack, ``scan_shift`` at SS           +5.54 ns
+hold slack, worst mode and corner           +6.7 ps (FF)
+port registers from the mean clock arrival  22.1 ps at SS (limit 55.5 ps)
+static drop at the bumps                    10.6 mV, 1.51% (limit 2.5%)
 block period, 1,024-sequence blocks         2,580 cycles (limit 3,500)
 power at TT, workload                       64.2 mW, 54.6 mW of it in the memories
 cells                                       74,032 synthesized, 66,974 logic cells final
@@ -135,11 +135,27 @@ Known weaknesses
   which stock blocks also break, fire on its square cuts.
 - The ECO stage mends setup by SLVT swaps in place. Anything else (hold,
   slew, or setup that swaps cannot reach) takes a detailed route over the
-  whole block, about 25 minutes a pass on 8 threads, and that path with
-  its retry after DRT-1231 has not run since it was written.
-- The outputs' timing models are pessimistic by the late derate, up to 46
-  ps at SS (:doc:`integration`).
-- ``make ir``, the flow's own drop analysis on a final database, reads far
-  more than sign-off (32.1% against 1.51% on run 12). The cause was not
-  found, and sign-off's figure is the one given.
+  whole block, 54 minutes on 8 threads in run 12. Its retry after DRT-1231
+  has run once, on a pin that no repair had touched, and destroyed the
+  wires of a clock leaf net among others.
+- The hold buffers are placed for 10 ps on the global-route estimate, and
+  the reroute took 3.3 ps of that back at FF (+6.7 ps at sign-off).
+- The grid and placement stages' drop analyses count each cell's timer
+  power on top of what they set, and solve M1 to M7 at the estimates'
+  fitted resistance (M2 at 0.290 ohm a square against sign-off's 0.832).
+  With sign-off's sheet values, a probe of run 13's placement read 3.09%,
+  over the flow's limit. ``make ir`` on the final block agrees with
+  sign-off on VDD and reads VSS 0.2 points low for the same M2 value.
 - No top-level route or timing run has used the views.
+
+Release 1.0
+-----------
+
+Release 1.0 was commit 8180bec, with the figures of run 11's final
+database, on which the sign-off command also passed. Its stages ran with
+two commits of the flow, its stage margins failed at placement, and its
+timing models counted the outputs' load twice. Release 1.1 differs from it
+in the flow and the documents only, with the RTL unchanged: the ECO repairs
+hold to a 10 ps margin, the views are written without the output load,
+``make ir`` reads no Liberty, and the margins are derived from run 11's
+losses.

@@ -153,5 +153,120 @@ gave the 32.1% again, so the timer's state changes the result while the
 total power does not. The cause was not found, the script was left as it
 is, and the check stays listed as failing.
 
-Not run on run 12: ``make xcheck`` (its synthesized netlist is byte for
-byte run 11's, on which the check passed) and the demo targets.
+Not run on run 12 before its ECO: ``make xcheck`` (its synthesized netlist
+is byte for byte run 11's, on which the check passed) and the demo targets.
+
+ECO with the hold margin, and sign-off
+--------------------------------------
+
+The ECO stage was then run again on run 12's routed database with the flow
+of commit 405c153, which repairs hold up to a 10 ps margin at SS and FF and
+reroutes. The stages before it kept their content hashes, so ``make final``
+redid only the ECO and the finish. The first attempt stopped in its retry:
+the router met a pin without an access point, and the stage looked the
+cell up without the escapes that the database keeps in its names.
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_normalizer.u_table_ml.normalized\[426\]$_SDFFE_PN0P_/SE does not have access point
+   Error: eco.tcl, 204 eco: no cell for the pin u_normalizer.u_table_ml.normalized\[426\]$_SDFFE_PN0P_/SE
+
+With the name passed as the router prints it, the second attempt took the
+path that had never run:
+
+.. code-block:: text
+
+   eco: setup 17.6 ps at SS, hold 1.6 ps, 0 slew and capacitance violations
+   [INFO RSZ-0046] Found 174 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 172 hold buffers.
+   eco: the repair left 77935 of 78107 nets with their wires
+   eco: unrouted 100 more nets
+   [ERROR DRT-1231] Pin u_normalizer.u_table_ml.normalized\[426\]$_SDFFE_PN0P_/SE does not have access point
+   eco: destroyed the wires of clknet_leaf_32_u_normalizer.u_table_ml.table_clock at u_normalizer.u_table_ml.normalized\[426\]$_SDFFE_PN0P_/SE
+   ...
+   eco: mode reroute
+   metrics: eco wns_ss=17.8 tns_ss=0.0 wns_ff=339.8 tns_ff=0.0 hold_ss=11.7 hold_ff=6.7 port_skew=22.1 overflow=na drc=0 area=10161.0 runtime=4250
+
+The router stopped on the same pin as in the first attempt, which no
+repair had touched. The stage destroyed the wires of that cell's five nets,
+a clock leaf net among them, and the second detailed route passed over the
+whole block in 54 minutes (26, 23, 2 and 2 minutes for its four passes, 458,
+137, 125 and 0 markers, 31 GB at most on 8 threads). The hold buffers were
+placed for 10.0 ps on the global-route estimate, and the extraction after
+the route gave 6.7 ps at FF.
+
+``make signoff`` then ran the whole sign-off in both modes and the own
+checks on the finished block. The sign-off command had also run once
+before on the same database, by mistake under ``make -n``, which executes a
+recipe that calls ``$(MAKE)``; its figures were the same to the last digit.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 330 s
+   PASS  ir           2 of 2 items passed, 1960 s
+   PASS  drc          3 of 3 items passed, 1918 s
+   SIGNOFF PASS fse_encoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================================  ==========  ==========  ==========
+Figure                                      After ECO   Before ECO  Run 11
+==========================================  ==========  ==========  ==========
+setup, ``func`` at SS                       +17.8 ps    +17.6 ps    +5.9 ps
+setup, ``scan_shift`` at SS                 +5.54 ns    +5.54 ns    +5.40 ns
+hold at FF, both modes                      +6.7 ps     -3.4 ps     +2.7 ps
+hold at SS, both modes                      +11.7 ps    +1.4 ps     +10.4 ps
+port registers from the mean, SS            22.1 ps     22.0 ps     30.9 ps
+static drop, VDD                            1.51%       1.51%       1.51%
+static drop, VSS                            0.91%       0.91%       0.91%
+power at TT, workload                       64.2 mW     64.2 mW     64.2 mW
+standard-cell area                          10,161 um2  10,148 um2  10,141 um2
+==========================================  ==========  ==========  ==========
+
+The worst hold path is now inside the block, from
+``u_table_builder.u_filler_ml.written_entry[1]`` at FF. ``scan_in[0]``, the
+port path that failed, no longer sets the figure.
+
+
+The own checks, run by ``make signoff`` on the same final database:
+
+==================  ===========================================================================
+Check               Result after the ECO
+==================  ===========================================================================
+scan flush          all 8 chains flush on the final netlist
+four-state reset    20 of 20 on the RTL and the synthesized netlist
+gated timing        12,902 inputs behind 18 clock gates, 0 without a hold check
+floorplan check     pass on ``final.odb``
+SLVT share          75 of 77,595 cells (0.1%)
+stage margins       pass, within -12.2 to +17.8 ps (place +2.6, cts +9.2, groute +5.0, route +7.6,
+                    eco and final +7.8)
+RC fit              fail, unchanged by the ECO: 385 of 500 endpoints over 15 ps, capacitance +1.1%
+views read-back     pass: budgets within 8.6 ps of the block's nominal slack (tolerance 12.1 ps)
+flow's drop         ``make ir``: 1.500% VDD, 0.699% VSS, within 2.5%
+==================  ===========================================================================
+
+.. code-block:: text
+
+   signoff: failed: check-rc-fit
+
+The views and ``make ir`` pass after two fixes of commit 9ca759d, found on
+run 12 before its ECO. ``write_timing_model`` timed each output with the
+constraints' 10 fF load and then added the output driver's delay from no
+load up to the table's load, so the load was counted twice: ``in_ready``'s
+model read 614.5 ps at 10 fF, 30 ps above the block without derates, and
+the same with or without the derates in its constraints. Written without
+``set_load`` it reads 579.8 ps against 581.0 ps. The same check on an SS
+model written the old way fails against the final database, as it must:
+
+.. code-block:: text
+
+   FAIL budgets_SS: 219 port checks, at most 50.8 ps from the block's nominal slack in_ready output -40.1 ps from the block, ...
+
+``make ir`` read 32% because the solver adds each cell's Liberty power
+(3.18 W without a clock) to the power that the script sets, and reports
+only the set total. The script now reads no Liberty, and sets the units
+that ``set_layer_rc`` assumes, without which M8 and M9 are solved as near
+shorts (0.50% VDD). Its figure now agrees with sign-off's VDD drop within
+0.1 points. Its VSS figure is 0.2 points below sign-off's, because the
+database carries the estimate's fitted M2 resistance (0.290 ohm a square,
+against sign-off's 0.832). A copy of the script with the limit at 1.0% failed
+as it must. These were found with one-off probe sessions outside the flow.

@@ -14,8 +14,11 @@ figures for it are in :doc:`r10_full_pass`. Run 11's figures are the
 flow's own after its second ECO, which swapped three cells to SLVT in
 place; its first ECO stopped on DRT-1231 in its reroute. Sign-off passed
 on its final database (:doc:`r11_mesh`). Run 12's figures are the flow's
-own; sign-off found one port path 3.4 ps short of hold at FF, where the
-flow read +1.6 ps (:doc:`r12_margins`).
+own after its ECO, which repaired hold to 10 ps and rerouted the block;
+before it, sign-off found one port path 3.4 ps short of hold at FF, and
+after it sign-off passed (:doc:`r12_margins`). Run 13 stopped at the end of
+placement on the flow's own drop check, and its slack is the placement's
+(:doc:`r13_path_fit`).
 
 ===  ==========  ==============  ======  ==========  =====  ========  ======  ==========  =======================
 Run  RTL commit  Stage reached   WNS     TNS         Hold   Overflow  DRC     Area (um2)  Record
@@ -31,5 +34,6 @@ Run  RTL commit  Stage reached   WNS     TNS         Hold   Overflow  DRC     Ar
 9    d1682ab     global route    +12.0   0           +10.0  0         n/a     10,351      :doc:`r09_groute_layers`
 10   cb73df0     GDS             +22.0   0           +0.6   0         0       10,367      :doc:`r10_full_pass`
 11   cb73df0     GDS             +5.9    0           +2.7   0         0       10,141      :doc:`r11_mesh`
-12   cb73df0     GDS             +17.6   0           +1.6   0         0       10,148      :doc:`r12_margins`
+12   cb73df0     GDS             +17.8   0           +6.7   0         0       10,161      :doc:`r12_margins`
+13   cb73df0     placement       +57.6   0           n/a    n/a       n/a     n/a         :doc:`r13_path_fit`
 ===  ==========  ==============  ======  ==========  =====  ========  ======  ==========  =======================

@@ -1,6 +1,7 @@
 # RC fit check
 
 source flow/common.tcl
+source scripts/worst_endpoints.tcl
 
 set fitted [expr {[info exists ::env(RC_FITTED)] ? $::env(RC_FITTED) : "flow/settings/rc_fitted.tcl"}]
 set ::clock_tree_built 1
@@ -24,14 +25,7 @@ proc spef_capacitance {path} {
 
 # Take the worst setup endpoints on the extracted parasitics
 set endpoint_count 500
-foreach corner {SS FF} {
-  read_spef -corner $corner $out/route.spef
-}
-set worst {}
-foreach path [find_timing_paths -path_delay max -group_path_count $endpoint_count -endpoint_path_count 1 -sort_by_slack] {
-  lappend worst [list [get_property $path slack] [get_property $path endpoint]]
-}
-set worst [lrange [lsort -real -index 0 $worst] 0 [expr {$endpoint_count - 1}]]
+set worst [worst_setup_endpoints $endpoint_count]
 puts "rc fit: [llength $worst] endpoints from [lindex $worst 0 0] ps"
 
 # Time the same endpoints on the fitted estimate

@@ -1,6 +1,7 @@
 # RC fit to the worst setup paths
 
 source flow/common.tcl
+source scripts/worst_endpoints.tcl
 
 set ::clock_tree_built 1
 load_stage route
@@ -12,14 +13,7 @@ set step 0.2
 set endpoint_count 500
 
 # Take the worst setup endpoints on the extracted parasitics, as the fit check does
-foreach corner {SS FF} {
-  read_spef -corner $corner $out/route.spef
-}
-set worst {}
-foreach path [find_timing_paths -path_delay max -group_path_count $endpoint_count -endpoint_path_count 1 -sort_by_slack] {
-  lappend worst [list [get_property $path slack] [get_property $path endpoint]]
-}
-set worst [lrange [lsort -real -index 0 $worst] 0 [expr {$endpoint_count - 1}]]
+set worst [worst_setup_endpoints $endpoint_count]
 puts "fit_rc_paths: [llength $worst] endpoints from [lindex $worst 0 0] ps"
 
 # Read the per-layer values in use
