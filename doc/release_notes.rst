@@ -4,7 +4,7 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 is the commit named in the README's section Release 1.1.
+Release 1.1 is commit 819ae64.
 
 Release 1.1 of ``fse_encoder`` is the Zstandard sequences-section encoder
 of one compression engine, for ASAP7 at 900 MHz, as one flat block with

@@ -87,6 +87,8 @@ run), because the RC fit stays open. Build the views with `make final
 views` and read them back with `make check-views`. Release 1.0 was commit
 8180bec, with run 11's figures (`doc/release_notes.rst`).
 
+Release 1.1: commit 819ae64, with the figures of run 12's final database and the open items above.
+
 ## RTL freeze
 
 The RTL was frozen at commit d1682ab. It has changed since for these
