@@ -601,9 +601,11 @@ M1 to M7 are solved at the estimates' fitted values (M2 at 0.290 ohm a
 square, where sign-off takes 0.832). A fit of the R and C to the setup
 paths (section Wire parasitics before routing) raised M3 by 77% and the
 placement drop to 2.64% in run 13. With the sheet values that sign-off
-takes, a probe of run 13's placement read 3.09%, because the plan's 40 mW
-of logic is about four times the workload's 9.6 mW. Neither fault is
-repaired in the stages yet.
+takes, a probe of run 13's placement read 3.09%, and 2.79% without the
+plan's 40 mW, since the timer's own logic power at the default activity is
+44.7 mW at SS against the workload's 9.6 mW at TT. Run 12's placement
+check passed at 2.49% only because the fitted M2 value is a third of the
+sheet value. Neither fault is repaired in the stages yet.
 
 ==========================================  =====  =====
 Analysis                                    VDD    VSS

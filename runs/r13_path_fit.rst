@@ -80,12 +80,17 @@ grid stage also moved, from 1.49% to 1.543%. A commit on the same branch
 takes it (M2 0.832 ohm a square, where the fits gave 0.290 and 0.366). A
 probe with it on run 13's legalized global placement read 3.09% on VDD and
 2.19% on VSS. The placement check sets the plan's 40 mW of logic by cell
-area, and the solver adds each cell's own timer power at SS on top (14.9
-mW of logic by ``report_power`` on the grid stage's database), where the
-workload's logic draws 9.6 mW at TT in sign-off. That commit has not run
-as a stage.
+area, and the solver adds each cell's own timer power at SS on top, where
+the workload's logic draws 9.6 mW at TT in sign-off. A second probe left
+the 40 mW out, so that only the timer's power and the memories'
+specified power were drawn: it read 2.79% on VDD and 2.03% on VSS, with
+``report_power`` giving 44.7 mW of logic at SS on the placed cells at the
+flow's default activity (14.9 mW on the grid stage's unplaced cells). Run
+12's placement check passed at 2.49% only because the fitted M2 value was
+a third of the sheet value. That commit has not run as a stage.
 
 Not done: the clock tree and later stages of run 13, so the path fit has no
 check on a run that used it. The next run needs the placement check's
-logic power settled first, from the workload or with the timer's power
-taken out, and the grid stage's and placement's figures derived again.
+logic power settled first, for example with the workload's activity in
+place of the default, and the grid stage's and placement's figures derived
+again with the sheet values.
