@@ -71,7 +71,7 @@ Closed on run 12:
 
 Open:
 - The RC fit (listed in `signoff/pending`): four fits have missed the slack bar while the capacitance is within 5%. Run 12 used run 11's per-net fit (385 of 500 over 15 ps). A fit of the path delays (`make rc-fit-paths`) leaves 37 of 500 on run 12 and 163 on run 11's database, offline. Run 13 used it on the branch `run13` and stopped at placement, because the drop analysis reads the same layer resistances (`runs/r13_path_fit.rst`).
-- The grid and placement stages' drop analyses count each cell's timer power on top of the set power and solve the rails at the estimates' fitted resistance. With sign-off's sheet values, placement read 3.09% in a probe of run 13, so the placement check needs its logic power settled before the path fit can be used.
+- The grid and placement stages' drop analyses count each cell's timer power on top of the set power and solve the rails at the estimates' fitted resistance (M2 at a third of its sheet value). Run 12's placement check passed at 2.49% only through that. With sign-off's sheet values, probes of run 13's placement read 3.09%, and 2.79% on the timer's default-activity power alone (44.7 mW of logic at SS, against the workload's 9.6 mW at TT), so the placement check needs the workload's activity before the path fit can be used. Sign-off's drop (1.51%) is not affected.
 - The power mesh adds straps on M7 beneath the M9 straps, a departure from power on M8 and M9 alone, for the reason given in the specification (DR-26).
 - Placed cell count is 41% above the plan's 50,000. No function was cut.
 - The reset synchronizer's two flops are not on a scan chain, so that its first stage feeds only its second.
