@@ -20,11 +20,11 @@ made. See [Status](#status).
 ## Targets and results
 
 Figures come from run 12 (`runs/r12_margins.rst`), which built RTL cb73df0
-from an empty build folder with the flow of this release (its ECO stage
-run a second time on the routed database after the hold margin was
-raised), and from `make signoff` on its final database (both modes,
-recorded in `runs/signoff.csv`), unless the last column names another
-source.
+from an empty build folder with the flow of commit 819ae64, release 1.1
+(its ECO stage run a second time on the routed database after the hold
+margin was raised), and from `make signoff` on its final database (both
+modes, recorded in `runs/signoff.csv` at that commit), unless the last
+column names another source.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
