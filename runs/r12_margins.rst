@@ -270,3 +270,13 @@ shorts (0.50% VDD). Its figure now agrees with sign-off's VDD drop within
 database carries the estimate's fitted M2 resistance (0.290 ohm a square,
 against sign-off's 0.832). A copy of the script with the limit at 1.0% failed
 as it must. These were found with one-off probe sessions outside the flow.
+
+The demo targets ran on the same final database afterwards, and each check
+failed on its broken input as it must:
+
+.. code-block:: text
+
+   gated-timing-demo: the check failed with scan_enable held at 1, as it must
+   xcheck-demo: the check flagged out_valid in the netlist without its reset, as it must
+   scan-flush-demo: the check failed on chain 3 of the broken netlist, as it must
+   check-views-demo: the check failed on the abstract with out_last moved, as it must
