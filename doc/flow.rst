@@ -578,34 +578,43 @@ so the stage runs again and passes.
 Drop check
 ~~~~~~~~~~
 
-The grid stage and the placement stage solve both rails fed at the bumps at
-SS and fail when either drops more than 2.5% of 0.70 V (17.5 mV). Both give
-M8 and M9 the resistance that sign-off takes (0.401 ohm a square), which is
-above the extraction rules' values, so the figure is not optimistic. The grid stage counts only the memories, at
-their Liberty power plus 3 mW for each 256 x 128 and 1.5 mW for each
-128 x 64. Placement adds the plan's 40 mW of logic, spread by cell area.
-After sign-off's power run, ``make ir`` solves the final database at the
-workload's power of each instance, from sign-off's power table plus the
-memories' specified power. Its session reads no Liberty, because the
-solver adds every cell's Liberty power to the power set on it (3.2 W
-without a clock) and reports only the set total. Without Liberty it also
-sets the command units (kohm, um) that ``set_layer_rc`` assumes, or M8 and
-M9 would be solved as near shorts. On run 12 it first read 32.1%, from the
-Liberty power.
+The grid stage and the placement stage solve both rails fed at the bumps
+and fail when either drops more than 2.5% of 0.70 V (17.5 mV). Each stage
+writes a power table in the columns of sign-off's instance power
+(``reports/pdn_drop_power.tsv``, ``reports/place_drop_power.tsv``) and
+runs ``flow/ir.tcl`` on its saved database in an OpenROAD session of its
+own, which reads no Liberty. ``make ir`` runs the same script on the final
+database with sign-off's power table after sign-off's power run.
 
-Note two known faults of the grid and placement stages' analyses. Both
-stages read Liberty for timing, so the solver also counts each cell's own
-timer power, about 15 mW of logic at SS, on top of what the stage sets.
-And ``set_layer_rc`` sets the layer resistance that the solver reads, so
-M1 to M7 are solved at the estimates' fitted values (M2 at 0.290 ohm a
-square, where sign-off takes 0.832). A fit of the R and C to the setup
-paths (section Wire parasitics before routing) raised M3 by 77% and the
-placement drop to 2.64% in run 13. With the sheet values that sign-off
-takes, a probe of run 13's placement read 3.09%, and 2.79% without the
-plan's 40 mW, since the timer's own logic power at the default activity is
-44.7 mW at SS against the workload's 9.6 mW at TT. Run 12's placement
-check passed at 2.49% only because the fitted M2 value is a third of the
-sheet value. Neither fault is repaired in the stages yet.
+- The grid stage's table holds the memories at their Liberty power, and
+  the solve adds 3 mW for each 256 x 128 and 1.5 mW for each 128 x 64.
+- Placement adds 20 mW of logic spread by cell area, which
+  :doc:`specification`, section Power, derives from the workload.
+- Every metal takes the kit's resistance at its minimum width, read from
+  the platform's ``setRC.tcl`` as sign-off takes it, and M8 and M9 take
+  0.401 ohm a square. The solve prints the sheet resistance of every
+  layer as the solver reads it.
+
+The solve's session must not read Liberty, because the solver adds every
+cell's own timer power to the power set on it (3.2 W without a clock) and
+reports only the set total. The solve fails when its total differs from
+the table's. Without Liberty it also sets the command units (kohm, um) that
+``set_layer_rc`` assumes, or the resistances would be taken 1e9 times too
+low. The stage's own session keeps the estimate's fitted per-layer values,
+and placement reports its setup slack before and after the solve and fails
+if they differ.
+
+``make drop-demo`` runs both checks on a copy of the settings with a 1%
+limit and passes only if each of them fails.
+
+Until run 14 the stages solved in their own session. The solver then
+counted each cell's timer power at SS on top of the set power, and M1 to
+M7 at the estimate's fitted values (M2 at 0.290 ohm a square, where the
+kit gives 0.832). Run 12's placement check passed at 2.49% only because of
+the low M2 value. A probe of run 13's placement with the kit's values read
+3.09%, and 2.79% without the plan's 40 mW, since the timer's own logic
+power at the default activity was 44.7 mW at SS against the workload's
+9.6 mW at TT.
 
 ==========================================  =====  =====
 Analysis                                    VDD    VSS

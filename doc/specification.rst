@@ -208,16 +208,23 @@ less its margin then predicts the signed-off slack 10 ps low, which leaves
 route, the ECO and the finish stage time on the same OpenRCX extraction as
 sign-off, so their loss is zero and the margin is the guard alone.
 
-The losses come from run 11, whose routed database sign-off timed at -7.3
-ps at SS, before the ECO. The ECO only raises the final figure (to +5.9 ps
-in run 11), which keeps each stage's prediction below it:
+The losses of placement and the clock tree come from run 11, whose routed
+database sign-off timed at -7.3 ps at SS, before the ECO. The ECO only
+raises the final figure (to +5.9 ps in run 11), which keeps each stage's
+prediction below it. Run 12 lost 39.8 and 28.4 ps from these two stages to
+its signed +17.8 ps, within the guard of run 11's losses, so their margins
+stay. The global-route estimate now takes per-layer values fitted to the
+setup paths of run 12 (Layout flow, Wire parasitics before routing). On run 12's database that
+estimate read the 500 worst endpoints +0.2 ps from extraction on average,
+where the estimate before it read +23.1 ps, so the global route's loss is
+taken as zero and its margin is the guard alone:
 
 ==============  ===========  ================  ======
 Stage           Stage slack  Loss to sign-off  Margin
 ==============  ===========  ================  ======
 placement       +38.3 ps     45.6 ps           55 ps
 clock tree      +19.9 ps     27.2 ps           37 ps
-global route    +12.0 ps     19.3 ps           29 ps
+global route    (path fit)   0.0 ps            10 ps
 detailed route  -7.3 ps      0.0 ps            10 ps
 ECO             (none)       0 ps              10 ps
 finish          (none)       0 ps              10 ps
@@ -324,9 +331,27 @@ on the east edge, 25 to 30 um beyond the last VDD bump column.
 
 The grid stage solves both rails at the bumps with the memories at full
 power and fails over 2.5%, and the placement stage does the same with the
-40 mW of logic on top. The memories' power rests on their typical-only
-Liberty, so every drop figure is an estimate. The controller's own grid
-adds to the block's drop, as the integration notes say.
+logic's power on top. Both solve in an OpenROAD session of their own that
+reads the stage's database and no Liberty, so that the solver draws only
+the power that the stage sets. With Liberty loaded it would add every
+cell's own timer power on top. Each metal takes the kit's resistance at its
+minimum width, as sign-off does (M2 0.832 ohm a square, M3 0.654, M4
+0.487), and M8 and M9 take 0.401. The timing estimate's fitted values never
+reach the solve, and the solve's values never reach the estimate, because
+the two sessions share only the database on disk.
+
+The placement check's logic power comes from the sign-off workload. On
+run 12 the workload drew 64.2 mW at TT, the corner of the drop limit, of
+which 54.6 mW was in the memories, so the logic with its clock tree drew
+9.6 mW. The check spreads twice that, 20 mW, over the placed cells by
+area. The margin of 100% covers what a placement cannot show: the clock
+tree and the hold buffers that later stages add, the clock tree's power
+concentrated at its buffers rather than spread, and data that toggle
+more than the bench's workload. The 40 mW of the plan remains the figure
+that the grid was derived at above, so the check runs the grid below its
+budget. The memories' power rests on their typical-only Liberty, so every
+drop figure is an estimate. The controller's own grid adds to the block's
+drop, as the integration notes say.
 
 The grid costs routing: the M7 straps with their spacing take 21% of the
 M7 tracks, the stacks to M7 about 10% of the vertical tracks on M3 and M5

@@ -1,6 +1,11 @@
 # Bumps and static drop
 
-source flow/settings/drop.tcl
+# Read the drop settings, or a copy of them that a demonstration names
+if {[info exists ::env(DROP_SETTINGS)]} {
+  source $::env(DROP_SETTINGS)
+} else {
+  source flow/settings/drop.tcl
+}
 
 # Place feed points on every M9 strap of a net under each of its bumps, at the bump's centre row and its two edges
 proc bump_points {block net_name} {
@@ -73,61 +78,131 @@ proc write_bumps {block out} {
   close $handle
 }
 
-# Add the specification's power of each memory to its own Liberty power, which the analysis counts by itself
-proc set_macro_power {block corner} {
+# Write each instance's power for the stage's drop solve: the memories at their Liberty power, and the logic's given power spread by cell area
+proc write_drop_power {block out stage logic_power corner} {
   global drop
-  set macros {}
-  set added 0.0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[dict exists $drop(macro_power) $master]} {
-      set_pdnsim_inst_power -inst [$inst getName] -power [dict get $drop(macro_power) $master]
-      lappend macros [$inst getName]
-      set added [expr {$added + [dict get $drop(macro_power) $master]}]
+  set rows {}
+  set memory_power 0.0
+
+  # Read the memories' Liberty power, to which the solve adds the specification's
+  set cells [get_cells *u_macro]
+  tee -quiet -variable log [list report_power -corner $corner -instances $cells]
+  foreach {line internal switching leakage total name} [regexp -all -inline -line \
+      {^\s*([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+(\S*u_macro)\s*$} $log] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "drop: $name from report_power is not in the layout"
+    }
+    lappend rows [list [string map {\\ {}} $name] [[$inst getMaster] getName] $internal $switching $leakage $total]
+    set memory_power [expr {$memory_power + $total}]
+  }
+  if {[llength $rows] != [llength $cells] || [llength $rows] == 0} {
+    error "drop: read the Liberty power of [llength $rows] of [llength $cells] memories"
+  }
+
+  # Spread the logic's power by area over every placed standard cell but taps
+  set logic_area 0.0
+  set logic_cells {}
+  if {$logic_power > 0.0} {
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock] && ![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        set logic_area [expr {$logic_area + $area}]
+        lappend logic_cells [string map {\\ {}} [$inst getName]] [$master getName] $area
+      }
+    }
+    foreach {name master area} $logic_cells {
+      lappend rows [list $name $master - - - [expr {$logic_power * $area / $logic_area}]]
     }
   }
-  set cells [get_cells *u_macro]
-  if {[llength $cells] != [llength $macros]} {
-    error "drop: found [llength $cells] memory cells in the timer for [llength $macros] memories"
+
+  # Write the table in the columns of sign-off's instance power
+  set path $out/reports/${stage}_drop_power.tsv
+  set handle [open $path w]
+  puts $handle [join {instance cell internal switching leakage power} \t]
+  foreach row $rows {
+    puts $handle [join $row \t]
   }
-  tee -quiet -variable log [list report_power -corner $corner -instances $cells]
-  set liberty 0.0
-  foreach {line value} [regexp -all -inline -line {^\s*\S+\s+\S+\s+\S+\s+([0-9.eE+-]+)\s+\S*u_macro\s*$} $log] {
-    set liberty [expr {$liberty + $value}]
+  close $handle
+  puts [format "drop: %s table has %d memories at %.2f mW by Liberty and %d logic cells at %.2f mW" $stage \
+    [llength $cells] [expr {$memory_power * 1e3}] [expr {[llength $logic_cells] / 3}] [expr {$logic_power * 1e3}]]
+  return $path
+}
+
+# Solve the drop in a session of its own without Liberty, so that neither the timer's power nor the estimate's
+# per-layer resistance reaches the solve, and the solve's sheet resistances never reach the estimate
+proc check_drop {stage out database table} {
+  set saved [array get ::env]
+  set ::env(STAGE) $stage
+  set ::env(DROP_DB) $database
+  set ::env(POWER_TABLE) $table
+  set status [catch {exec [info nameofexecutable] -no_init -exit flow/ir.tcl >@ stdout 2>@ stderr} result]
+  array unset ::env
+  array set ::env $saved
+  if {$status} {
+    error "drop: $stage solve failed: $result"
   }
-  if {$liberty <= 0.0} {
-    error "drop: no Liberty power found for the memories"
+}
+
+# Set the kit's resistance on every layer and via, as sign-off takes it, with the specification's on M8 and M9
+proc set_kit_resistance {} {
+  global drop kit
+  set handle [open $kit(platform)/setRC.tcl]
+  set count 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^set_layer_rc (-layer|-via) (\S+) -resistance (\S+)} $line -> kind name resistance]} {
+      set_layer_rc $kind $name -resistance $resistance
+      incr count
+    }
   }
-  puts [format "drop: %d memories draw %.2f mW by Liberty and %.2f mW more by the specification" \
-    [llength $macros] [expr {$liberty * 1e3}] [expr {$added * 1e3}]]
+  close $handle
+  if {$count == 0} {
+    error "drop: no resistance found in $kit(platform)/setRC.tcl"
+  }
+  foreach {layer sheet} $drop(top_sheet_resistance) {
+    set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+    set_layer_rc -layer $layer -resistance [expr {$sheet / $width / 1e3}]
+  }
+
+  # Report each metal's sheet resistance as the solver reads it
+  set sheets {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [regexp {^M[1-9]$} [$layer getName]]} {
+      lappend sheets [format "%s %.3f" [$layer getName] [$layer getResistance]]
+    }
+  }
+  puts "drop: sheet resistance in ohm a square: [join $sheets {, }]"
 }
 
 # Solve both supplies fed at the bumps, and fail over the limit
-proc check_drop {stage out corner} {
+proc solve_drop {stage out power} {
   global drop
-  foreach {layer resistance} $drop(top_layer_rc) {
-    set_layer_rc -layer $layer -resistance $resistance
-  }
+  set_kit_resistance
   set_pdnsim_net_voltage -net VDD -voltage $drop(supply)
   set_pdnsim_net_voltage -net VSS -voltage 0.0
   set lines {}
   set worst 0.0
   foreach net {VDD VSS} {
-    tee -variable log [list analyze_power_grid -net $net -corner $corner -vsrc $out/reports/bumps_$net.vsrc \
+    tee -variable log [list analyze_power_grid -net $net -vsrc $out/reports/bumps_$net.vsrc \
       -voltage_file $out/reports/${stage}_drop_$net.csv]
     if {![regexp -line {Worstcase IR drop\s*:\s*([0-9.eE+-]+)\s*V} $log -> value]} {
       error "drop: no drop reported for $net"
     }
-    if {![regexp -line {Total power\s*:\s*([0-9.eE+-]+)\s*W} $log -> power]} {
+    if {![regexp -line {Total power\s*:\s*([0-9.eE+-]+)\s*W} $log -> total]} {
       error "drop: no total power reported for $net"
+    }
+    # Compare to the three digits that the solver prints
+    if {abs($total - $power) > 5e-3 * $power} {
+      error [format "drop: the solver drew %.3f mW for %.3f mW set" [expr {$total * 1e3}] [expr {$power * 1e3}]]
     }
     set percent [expr {100.0 * $value / $drop(supply)}]
     set worst [expr {max($worst, $percent)}]
-    lappend lines [format "%s %s drop %.2f mV, %.3f%% of %.2f V, %.2f mW set on top of Liberty power" $stage $net \
-      [expr {$value * 1e3}] $percent $drop(supply) [expr {$power * 1e3}]]
+    lappend lines [format "%s %s drop %.2f mV, %.3f%% of %.2f V, at %.2f mW drawn by the instances" $stage $net \
+      [expr {$value * 1e3}] $percent $drop(supply) [expr {$total * 1e3}]]
   }
   set verdict [expr {$worst <= 100.0 * $drop(limit) ? "within" : "over"}]
-  lappend lines [format "%s worst %.3f%%, %s the %.1f%% limit" $stage $worst $verdict [expr {100.0 * $drop(limit)}]]
+  lappend lines [format "%s worst %.3f%%, %s the %.2f%% limit" $stage $worst $verdict [expr {100.0 * $drop(limit)}]]
   set handle [open $out/reports/${stage}_drop.txt w]
   puts $handle [join $lines \n]
   close $handle

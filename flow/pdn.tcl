@@ -46,8 +46,7 @@ foreach net {VDD VSS} {
 # Feed the grid at the bumps with the memories at their full power, which is most of the block's, and fail over the limit
 set block [ord::get_db_block]
 write_bumps $block $out
-set_macro_power $block SS
-check_drop pdn $out SS
+set table [write_drop_power $block $out pdn 0.0 SS]
 
 # Hold sign-off's feed points to this grid
 if {[exec cat $out/power_sources.toml] ne [exec cat signoff/power_sources.toml]} {
@@ -56,3 +55,4 @@ if {[exec cat $out/power_sources.toml] ne [exec cat signoff/power_sources.toml]}
 
 check_slvt_share pdn
 save_stage pdn
+check_drop pdn $out $out/pdn.odb $table

@@ -80,23 +80,19 @@ close $worst
 set_global_routing_layer_adjustment [join $kit(signal_layers) -] 0.25
 tee -file $reports/place_congestion.txt {global_route -allow_congestion -verbose}
 
-# Analyze the drop with the memories at their full power and the plan's logic power spread by area
+# Analyze the drop with the memories at their full power and the workload's logic power spread by area, in a
+# session of its own, and show that the estimate's setup slack did not move
 set block [ord::get_db_block]
-set_macro_power $block SS
-set logic_area 0.0
-set logic_cells {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] && ![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
-    set area [expr {[$master getWidth] * [$master getHeight]}]
-    set logic_area [expr {$logic_area + $area}]
-    lappend logic_cells [$inst getName] $area
-  }
+set table [write_drop_power $block $out place $drop(power_logic) SS]
+set before [sta::worst_slack_cmd max]
+check_drop place $out $out/place.odb $table
+estimate_parasitics -placement
+set after [sta::worst_slack_cmd max]
+puts [format "drop: place setup slack %.3f ps before the solve and %.3f ps after" [expr {$before * 1e12}] \
+  [expr {$after * 1e12}]]
+if {$before != $after} {
+  error "drop: the solve moved the setup slack"
 }
-foreach {name area} $logic_cells {
-  set_pdnsim_inst_power -inst $name -power [expr {$drop(power_logic) * $area / $logic_area}]
-}
-check_drop place $out SS
 
 # Save a picture of the cells without the supply nets
 save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \

@@ -12,12 +12,11 @@ set drop(bump_start) {VDD {25.0 15.0} VSS {50.0 15.0}}
 # Square around each feed point in um, within which the analysis looks for M9 nodes before taking the nearest
 set drop(point_size) 0.2
 
-# M8 and M9 in kohm/um. Sign-off takes 0.401 ohm a square for both, as on M7, which at their 40 nm width is
-# 10.0 ohm/um. That is above the extraction rules' 8.4 and 8.9, so the drop found here is not optimistic.
-set drop(top_layer_rc) {M8 1.0025E-02 M9 1.0025E-02}
+# Sheet resistance of M8 and M9 in ohm a square, which the kit leaves out. Sign-off takes 0.401, as on M7.
+set drop(top_sheet_resistance) {M8 0.401 M9 0.401}
 
-# Memory power from the specification's limits in W, added to each instance's Liberty power
+# Memory power from the specification's limits in W, added to each memory's own
 set drop(macro_power) {fakeram_256x128 3.0e-3 fakeregfile_128x64 1.5e-3}
 
-# Logic power for the drop analysis after placement, the upper end of the plan's estimate in W
-set drop(power_logic) 40.0e-3
+# Logic power for the drop analysis after placement in W: the workload's 9.6 mW at TT with a margin of 100%
+set drop(power_logic) 20.0e-3
