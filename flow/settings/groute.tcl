@@ -6,7 +6,7 @@ set groute(adjustments) {M2 0.65 M3 0.55 M4 0.45 M5 0.20 M6 0.15 M7 0.10}
 set groute(congestion_iterations) 100
 
 # Setup margin in ps, for what the global-route estimate misses against extraction
-set margins(groute) 29
+set margins(groute) 10
 
 # Hold target in ps past zero, at both corners
 set groute(hold_margin) 10
