@@ -11,7 +11,10 @@ OUT ?= build/flow
 SDC ?= constraints/flow.sdc
 OUTLINE ?= flow/settings/outline.tcl
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-export TOP KIT OUT SDC OUTLINE RTL_FILES
+
+# Threads of every OpenROAD session, fixed because the results depend on the count
+THREADS ?= 12
+export TOP KIT OUT SDC OUTLINE RTL_FILES THREADS
 
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -exit

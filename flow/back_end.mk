@@ -5,11 +5,11 @@ POWER_TABLE ?= build/signoff/$(TOP)/power/instances.tsv
 RC_FITTED ?= flow/settings/rc_fitted.tcl
 export VIEWS POWER_TABLE RC_FITTED
 
-# Run one OpenROAD session of the back end at a time, on 8 threads
+# Run one OpenROAD session of the back end at a time
 BACK_END_LOCK := $(OUT)/back_end.lock
 define back_end_run
 	@mkdir -p $(LOGS)
-	$(2) flock $(BACK_END_LOCK) $(OPENROAD) -threads 8 $(1) 2>&1 | tee $(LOGS)/$(3).log
+	$(2) flock $(BACK_END_LOCK) $(OPENROAD) -threads $(THREADS) $(1) 2>&1 | tee $(LOGS)/$(3).log
 endef
 
 BACK_END_COMMON := flow/back_end.tcl flow/settings/extract.tcl $(FLOW_COMMON)
@@ -93,7 +93,7 @@ $(OUT)/reports/ir.txt: $(OUT)/reports/ir.hash
 	$(call back_end_run,flow/ir.tcl,,ir)
 
 # Analyses of the back end
-.PHONY: rc-fit rc-fit-paths rc-split check-rc-fit check-margins slvt-share power-sources
+.PHONY: rc-fit rc-fit-paths rc-split check-rc-fit check-margins slvt-share power-sources drop-demo
 
 # Bump feed points for sign-off's drop analysis, which the power-grid stage writes from its grid
 power-sources:
@@ -153,3 +153,17 @@ check-views-demo:
 	grep -q '^FAIL pin_shapes' $(VIEW_CHECKS)/moved_pin.log
 	grep -q '^check_views: FAIL' $(VIEW_CHECKS)/moved_pin.log
 	@echo "check-views-demo: the check failed on the abstract with $(DEMO_PIN) moved, as it must"
+
+# The grid's and placement's drop checks on a copy of their settings with a 1% limit, each of which must fail
+DROP_DEMO := $(CHECKS)/drop_demo
+drop-demo: $(OUT)/place.odb
+	@mkdir -p $(DROP_DEMO)/reports
+	sed 's/^set drop(limit) .*/set drop(limit) 0.010/' flow/settings/drop.tcl > $(DROP_DEMO)/drop_1pct.tcl
+	! cmp -s flow/settings/drop.tcl $(DROP_DEMO)/drop_1pct.tcl
+	for stage in pdn place; do \
+	  STAGE=$$stage DROP_DB=$(OUT)/$$stage.odb POWER_TABLE=$(OUT)/reports/$${stage}_drop_power.tsv \
+	    DROP_SETTINGS=$(DROP_DEMO)/drop_1pct.tcl OUT=$(DROP_DEMO) $(OPENROAD) flow/ir.tcl 2>&1 | tee $(DROP_DEMO)/$$stage.log \
+	    && { echo "drop-demo: $$stage passed at a 1% limit"; exit 1; }; \
+	  grep -q "^drop: $$stage worst .* over the 1.00% limit" $(DROP_DEMO)/$$stage.log; \
+	  echo "drop-demo: $$stage failed at a 1% limit, as it must"; \
+	done

@@ -7,7 +7,7 @@ set out $::env(OUT)
 set sdc_file $::env(SDC)
 file mkdir $out/reports
 
-set_thread_count 8
+set_thread_count $::env(THREADS)
 
 # Quiet the kit's known Liberty warning on output-pin timing groups, and the duplicate-library warning that
 # comes from reading the macros' single typical view at both corners

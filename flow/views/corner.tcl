@@ -8,7 +8,7 @@ set out $::env(OUT)
 set views $::env(VIEWS)
 set corner $::env(CORNER)
 file mkdir $views
-set_thread_count 8
+set_thread_count $::env(THREADS)
 suppress_message STA 1212
 
 # Load only this corner, since a second one would lend its clock-to-output to this view
