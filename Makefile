@@ -21,12 +21,12 @@ OPENROAD ?= openroad -no_init -exit
 STAMP := python3 scripts/stamp.py
 LOGS := $(OUT)/logs
 
-# Everything CI runs, in order: the model, the bench through sign-off, the flow to global placement, the early sign-off
+# Everything CI runs: the model, then the bench through sign-off beside the flow to global placement, which share
+# no files, then the early sign-off
 .PHONY: ci
 ci:
 	$(MAKE) model-test vectors-check
-	$(MAKE) function
-	$(MAKE) ci-flow
+	$(MAKE) -j2 function ci-flow
 	$(MAKE) early
 	$(MAKE) xcheck
 

@@ -23,21 +23,24 @@ function:
 early: $(OUT)/place_global.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(OUT)/place_global.odb -j $(SIGNOFF_CORES)
 
-# Full sign-off on the finished block: the command, then the project's own checks; every step runs, and any failure fails the target
+# Full sign-off on the finished block: the command, with the own checks that need none of its results beside it,
+# then those that read its report and power table; every step runs, and any failure fails the target
 .PHONY: signoff
 signoff: $(OUT)/final.odb $(CHECKS)/final.v
 	@mkdir -p build/signoff; failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/run.log; \
-	grep -q '^SIGNOFF PASS' build/signoff/run.log || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) > build/signoff/run.log 2>&1 & command=$$!; \
 	$(MAKE) scan-flush NETLIST=$(CHECKS)/final.v || failed="$$failed scan-flush"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	$(MAKE) gated-timing || failed="$$failed gated-timing"; \
 	$(MAKE) check-rc-fit || failed="$$failed check-rc-fit"; \
-	$(MAKE) check-margins || failed="$$failed check-margins"; \
 	$(MAKE) slvt-share || failed="$$failed slvt-share"; \
 	$(MAKE) check-views || failed="$$failed check-views"; \
-	$(MAKE) ir || failed="$$failed ir"; \
 	STAGE=final $(OPENROAD) scripts/check_floorplan.tcl || failed="$$failed check-floorplan"; \
+	echo "signoff: waiting for the command"; \
+	wait $$command || true; cat build/signoff/run.log; \
+	grep -q '^SIGNOFF PASS' build/signoff/run.log || failed="$$failed signoff"; \
+	$(MAKE) check-margins || failed="$$failed check-margins"; \
+	$(MAKE) ir || failed="$$failed ir"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the command and every own check passed"
 
