@@ -81,17 +81,24 @@ set_global_routing_layer_adjustment [join $kit(signal_layers) -] 0.25
 tee -file $reports/place_congestion.txt {global_route -allow_congestion -verbose}
 
 # Analyze the drop with the memories at their full power and the workload's logic power spread by area, in a
-# session of its own, and show that the estimate's setup slack did not move
+# session of its own, and show that neither estimate's setup slack moved
 set block [ord::get_db_block]
 set table [write_drop_power $block $out place $drop(power_logic) SS]
-set before [sta::worst_slack_cmd max]
+set slacks {}
+foreach estimate {placement global_routing} {
+  estimate_parasitics -$estimate
+  dict set slacks $estimate [sta::worst_slack_cmd max]
+}
 check_drop place $out $out/place.odb $table
-estimate_parasitics -placement
-set after [sta::worst_slack_cmd max]
-puts [format "drop: place setup slack %.3f ps before the solve and %.3f ps after" [expr {$before * 1e12}] \
-  [expr {$after * 1e12}]]
-if {$before != $after} {
-  error "drop: the solve moved the setup slack"
+foreach estimate {global_routing placement} {
+  estimate_parasitics -$estimate
+  set before [dict get $slacks $estimate]
+  set after [sta::worst_slack_cmd max]
+  puts [format "drop: place setup slack on the %s estimate %.3f ps before the solve and %.3f ps after" \
+    [string map {_ " "} $estimate] [expr {$before * 1e12}] [expr {$after * 1e12}]]
+  if {$before != $after} {
+    error "drop: the solve moved the setup slack"
+  }
 }
 
 # Save a picture of the cells without the supply nets
