@@ -214,10 +214,10 @@ raises the final figure (to +5.9 ps in run 11), which keeps each stage's
 prediction below it. Run 12 lost 39.8 and 28.4 ps from these two stages to
 its signed +17.8 ps, within the guard of run 11's losses, so their margins
 stay. The global-route estimate now takes per-layer values fitted to the
-setup paths of run 12 (Layout flow, Wire parasitics before routing). On run 12's database that
-estimate read the 500 worst endpoints +0.2 ps from extraction on average,
-where the estimate before it read +23.1 ps, so the global route's loss is
-taken as zero and its margin is the guard alone:
+setup paths of run 12 (Layout flow, Wire parasitics before routing). On
+run 12's database that estimate read the 500 worst endpoints +0.2 ps from
+extraction on average, where the estimate before it read +23.1 ps, so the
+global route's loss is taken as zero and its margin is the guard alone:
 
 ==============  ===========  ================  ======
 Stage           Stage slack  Loss to sign-off  Margin
