@@ -1,0 +1,79 @@
+diff --git a/constraints/flow.sdc b/constraints/flow.sdc
+index f7ffdc1..a24c27a 100644
+--- a/constraints/flow.sdc
++++ b/constraints/flow.sdc
+@@ -67,3 +67,7 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
+ # is bounded the same way.
+ set_max_delay -ignore_clock_latency [expr {1111 + [mean_clock_arrival clk SS]}] -from [get_ports rst_n]
+ # rst_n keeps its hold check, which scan shift times on the synchronizer and the bypass, so the flow repairs it.
++# rst_n also closes in_ready and out_valid through one gate each. Bound that path to 596 ps from pin to pin, as the
++# mode constraints do, with the input and output delays added to the bound.
++set_max_delay -ignore_clock_latency [expr {420 + 596 + 480 + [mean_clock_arrival clk SS]}] \
++  -from [get_ports rst_n] -to [get_ports {in_ready out_valid}]
+diff --git a/constraints/func.sdc b/constraints/func.sdc
+index 96ab382..fe64c22 100644
+--- a/constraints/func.sdc
++++ b/constraints/func.sdc
+@@ -61,3 +61,9 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
+ set_max_delay -ignore_clock_latency [expr {1111 + [mean_clock_arrival clk]}] -from [get_ports rst_n]
+ # rst_n enters only the first flop of the synchronizer, which samples it as data, so it keeps no hold check.
+ set_false_path -hold -from [get_ports rst_n]
++# rst_n also closes in_ready and out_valid through one gate each, without the synchronizer. Bound that path to 596 ps
++# from pin to pin, the budget of every output from its register, so that the neighbours see both ports low at their
++# first edge one period after rst_n falls. The input and output delays count in the path, so they are added to the
++# bound, and the mean arrival is added back as above. The hold waiver above covers the path too.
++set_max_delay -ignore_clock_latency [expr {420 + 596 + 480 + [mean_clock_arrival clk]}] \
++  -from [get_ports rst_n] -to [get_ports {in_ready out_valid}]
+diff --git a/constraints/scan_shift.sdc b/constraints/scan_shift.sdc
+index 813a339..fed6deb 100644
+--- a/constraints/scan_shift.sdc
++++ b/constraints/scan_shift.sdc
+@@ -54,3 +54,9 @@ set_input_delay {*}$outside -max 3000 [get_ports out_ready]
+ set_input_delay {*}$outside -min 0 [get_ports out_ready]
+ set_output_delay {*}$outside -max 3000 [get_ports {out_valid out_data[*] out_bytes[*] out_last}]
+ set_output_delay {*}$outside -min 0 [get_ports {out_valid out_data[*] out_bytes[*] out_last}]
++
++# Reset to the stream ports
++# rst_n closes in_ready and out_valid through one gate each, as in func. Hold that path to the same 596 ps from pin
++# to pin, with this mode's 3 ns input and output delays added to the bound. The path keeps its hold check.
++set_max_delay -ignore_clock_latency [expr {3000 + 596 + 3000 + [mean_clock_arrival clk]}] \
++  -from [get_ports rst_n] -to [get_ports {in_ready out_valid}]
+diff --git a/rtl/fse_encoder.sv b/rtl/fse_encoder.sv
+index 997546f..e877f3b 100644
+--- a/rtl/fse_encoder.sv
++++ b/rtl/fse_encoder.sv
+@@ -35,6 +35,16 @@ module fse_encoder #(
+     .reset    (reset)
+   );
+ 
++  // Close both handshakes while rst_n is low
++  // rst_n gates the two ports directly, ahead of the synchronizer, so that they are closed from power-up on. It
++  // reaches no register here, so the units keep their own handshakes, and a beat that they take or send while rst_n
++  // is low is discarded by the reset that follows.
++  logic ingest_in_ready;
++  logic framer_out_valid;
++
++  assign in_ready = ingest_in_ready & rst_n;
++  assign out_valid = framer_out_valid & rst_n;
++
+   // Ingest to buffer and block_control
+   logic         open_allow;
+   logic         open_half;
+@@ -60,7 +70,7 @@ module fse_encoder #(
+     .reset_in           (reset),
+     .scan_enable        (scan_enable),
+     .in_valid           (in_valid),
+-    .in_ready           (in_ready),
++    .in_ready           (ingest_in_ready),
+     .in_data            (in_data),
+     .open_allow         (open_allow),
+     .open_half          (open_half),
+@@ -326,7 +336,7 @@ module fse_encoder #(
+     .request_block       (request_block),
+     .request_config      (request_config),
+     .request_free        (request_free),
+-    .out_valid           (out_valid),
++    .out_valid           (framer_out_valid),
+     .out_ready           (out_ready),
+     .out_data            (out_data),
+     .out_bytes           (out_bytes),
