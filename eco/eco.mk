@@ -1,0 +1,93 @@
+# ECO 1, handshakes closed in reset
+
+ECO_OUT ?= build/eco1
+ECO_SRC := $(ECO_OUT)/src
+ECO_PATCHES := eco/eco1.patch eco/eco1_xcheck.patch
+ECO_FOLDERS := rtl constraints tb tests scripts model
+ECO_FROZEN := $(shell find $(ECO_FOLDERS) -type f -not -path '*/__pycache__/*' | sort)
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+ECO_MODES := func scan_shift flow
+STA ?= sta -no_init -exit
+
+.PHONY: eco1 eco-src eco-synth eco-timing eco-timing-demo eco-xcheck eco-xcheck-demo eco-function eco-smoke
+
+# Everything that runs on the patched copy, the demonstrations included. The function target is left to its own
+# call, because the released bench's reset runs fail on the patched copy.
+eco1: eco-synth eco-timing eco-timing-demo eco-xcheck eco-xcheck-demo eco-smoke
+
+# Patched copy of the frozen sources
+eco-src: $(ECO_SRC)/patched
+
+$(ECO_OUT)/src.hash: FORCE
+	@$(STAMP) $@ $(ECO_FROZEN) $(ECO_PATCHES)
+
+$(ECO_SRC)/patched: $(ECO_OUT)/src.hash
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_FOLDERS) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 -d $(ECO_SRC) < $$patch; done
+	python3 eco/design_config.py --source $(ECO_SRC) --out $(ECO_OUT)
+	touch $@
+
+# Synthesis of the patched RTL with the frozen flow
+eco-synth: $(ECO_OUT)/synth.v
+
+$(ECO_OUT)/synth.hash: $(ECO_SRC)/patched $(KIT)/kit.tcl FORCE
+	@$(STAMP) $@ flow/synth.tcl flow/settings/synth.tcl flow/clock_gate_map.v flow/reset_flop_map.v $(KIT)/kit.tcl \
+	  $(ECO_RTL)
+
+$(ECO_OUT)/synth.v: $(ECO_OUT)/synth.hash
+	@mkdir -p $(ECO_OUT)/logs
+	OUT=$(ECO_OUT) RTL_FILES="$(ECO_RTL)" $(YOSYS) -q -l $(ECO_OUT)/logs/synth.log -c flow/synth.tcl
+
+# One gate from rst_n to each port, within the bound of every patched constraint file
+eco-timing: $(ECO_OUT)/synth.v
+	@mkdir -p $(ECO_OUT)/logs
+	for mode in $(ECO_MODES); do \
+	  KIT=$(KIT) NETLIST=$< MODE_SDC=$(ECO_SRC)/constraints/$$mode.sdc $(STA) eco/timing.tcl \
+	    > $(ECO_OUT)/logs/timing_$$mode.log 2>&1 || failed="$$failed $$mode"; \
+	  grep -E '^eco-timing|^Error' $(ECO_OUT)/logs/timing_$$mode.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-timing: failed in$$failed"; exit 1; fi
+
+# The same on the frozen netlist, which has no such gate, and on a copy of the patched one whose in_ready gate takes
+# rst_n twice; both must fail
+eco-timing-demo: $(OUT)/synth.v $(ECO_OUT)/synth.v
+	@mkdir -p $(ECO_OUT)/logs
+	KIT=$(KIT) NETLIST=$(OUT)/synth.v MODE_SDC=$(ECO_SRC)/constraints/func.sdc $(STA) eco/timing.tcl \
+	  > $(ECO_OUT)/logs/timing_frozen.log 2>&1 || true
+	grep -E '^eco-timing|^Error' $(ECO_OUT)/logs/timing_frozen.log
+	grep -q '^eco-timing: FAIL in_ready: no cell' $(ECO_OUT)/logs/timing_frozen.log
+	grep -q '^eco-timing: FAIL out_valid: no cell' $(ECO_OUT)/logs/timing_frozen.log
+	perl -0pe 's/\.A\([^)]*\),(\s*\.B\([^)]*\),\s*\.C\(rst_n\),\s*\.Y\(in_ready\))/.A(rst_n),$$1/' \
+	  $(ECO_OUT)/synth.v > $(ECO_OUT)/synth_merged.v
+	! cmp -s $(ECO_OUT)/synth.v $(ECO_OUT)/synth_merged.v
+	KIT=$(KIT) NETLIST=$(ECO_OUT)/synth_merged.v MODE_SDC=$(ECO_SRC)/constraints/func.sdc $(STA) eco/timing.tcl \
+	  > $(ECO_OUT)/logs/timing_merged.log 2>&1 || true
+	grep -E '^eco-timing|^Error' $(ECO_OUT)/logs/timing_merged.log
+	grep -q '^eco-timing: FAIL in_ready: rst_n enters' $(ECO_OUT)/logs/timing_merged.log
+	@echo "eco-timing-demo: the check failed without the gates and with rst_n twice on a gate, as it must"
+
+# Four-state reset check of the patched RTL and its netlist, with both handshakes judged from power-up
+eco-xcheck: $(ECO_OUT)/synth.v
+	python3 $(ECO_SRC)/tests/xcheck/run_xcheck.py --netlist $< --work $(ECO_OUT)/xcheck 2>&1 | tee $(ECO_OUT)/xcheck.log
+
+# The same bench on the frozen RTL, whose handshakes are unknown until the third edge and must fail
+eco-xcheck-demo: $(ECO_SRC)/patched
+	python3 $(ECO_SRC)/tests/xcheck/run_xcheck.py --rtl rtl --work $(ECO_OUT)/xcheck_frozen 2>&1 \
+	  | tee $(ECO_OUT)/xcheck_frozen.log || true
+	grep -q '^  FAIL in_ready .* during reset' $(ECO_OUT)/xcheck_frozen.log
+	grep -q '^  FAIL out_valid .* during reset' $(ECO_OUT)/xcheck_frozen.log
+	@echo "eco-xcheck-demo: the frozen RTL left both handshakes unknown in reset, as it must"
+
+# Top-level smoke test of the patched copy
+eco-smoke: $(ECO_SRC)/patched
+	python3 $(ECO_SRC)/tests/unit/top_smoke/run_top_smoke.py 2>&1 | tee $(ECO_OUT)/smoke.log
+
+# Bench, coverage and mutants through the function target, on a design description of the patched copy. The
+# reset runs check release 1.1's window, in which out_valid stays high after rst_n falls, so ECO_SKIP=test=reset
+# leaves them out to judge the rest.
+ECO_SKIP ?=
+eco-function: $(ECO_SRC)/patched
+	python3 eco/design_config.py --source $(ECO_SRC) --out $(ECO_OUT)/function --config $(addprefix --skip ,$(ECO_SKIP))
+	$(MAKE) function SIGNOFF_CONFIG=$(ECO_OUT)/function/function.toml SIGNOFF_CORES=3
