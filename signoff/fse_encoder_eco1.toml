@@ -1,0 +1,78 @@
+include = ["signoff/fse_encoder.limits.toml", "signoff/power_sources.toml"]
+design = "build/eco1/design.json"
+patience = 3
+
+# The ECO's database, from the routed database of release 1.1 and the patched copy in build/eco1
+[files]
+synth = "build/eco1/synth.v"
+odb = "build/eco1/final.odb"
+gds = "build/eco1/final.gds"
+
+# Modes, with the patched constraints
+[[mode]]
+name = "func"
+sdc = ["build/eco1/src/constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["build/eco1/src/constraints/scan_shift.sdc"]
+
+# Memories with the project's models
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# Reset synchronizer
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["scan_shift"]
+reason = "scan_mode bypasses the reset synchronizer in test modes, so rst_n drives the reset tree directly"
+
+# Reset to the stream ports
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["in_ready", "out_valid"]
+modes = ["func"]
+reason = "outside pin, asynchronous to clk, that closes in_ready and out_valid through one gate each (eco1_in_ready, eco1_out_valid) and reaches no register there. The path is bounded to 596 ps from pin to pin, and a beat that the units take or send after the fall is discarded by the reset, which reaches every unit within 4 cycles"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "outside pin, asynchronous to clk, sampled as data by the two-flop reset synchronizer for both assertion and release"
+
+# Scan added in layout
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and eight chains are swapped in and stitched after global placement"
+
+# Reserved input bits
+[[allow]]
+what = "unread_input"
+names = ["in_data[58]", "in_data[59]", "in_data[60]", "in_data[61]"]
+reason = "bits 61:58 of a sequence packet are reserved and ignored, as the interface specifies"
+
+# Released layout, of which only the ECO's own cells may differ
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco1_*"]
+reason = "eco1_in_ready and eco1_out_valid gate the two stream handshakes with rst_n, and eco1_rst_n_* repeat rst_n on its way to them. They are new, placed in free sites beside the port buffers"
+
+# The ECO's size: two gates and a repeater on each rst_n branch
+[[goal]]
+figure = "cells_added"
+max = 6
+
+# rst_n, the two nets that the gates split, the two gate outputs and the repeater outputs
+[[goal]]
+figure = "nets_rerouted"
+max = 10
