@@ -166,11 +166,13 @@ After power-up
 
 The synchronizer and the unit reset registers power up at random, like
 every other flop. Until the third rising edge of ``clk`` with ``rst_n`` low,
-a unit whose reset register powered up low runs on its random state, and
-``in_ready``, ``out_valid``, ``out_bytes`` and ``out_last`` can be high or
-low in any cycle, with any value on ``out_data``. From that edge on, every
-control output is known (``make xcheck``, on the RTL and on run 11's
-synthesized netlist). To stay clear of this window:
+a unit whose reset register powered up low runs on its random state.
+
+In release 1.1, ``in_ready``, ``out_valid``, ``out_bytes`` and ``out_last``
+can be high or low in any cycle until that edge, with any value on
+``out_data``. From that edge on, every control output is known (``make
+xcheck``, on the RTL and on run 11's synthesized netlist). To stay clear of
+this window:
 
 - Hold ``rst_n`` low from power-up, and run ``clk`` for at least 16 cycles
   before you release it.
@@ -183,11 +185,37 @@ synthesized netlist). To stay clear of this window:
 The simplest way is to hold both neighbours in reset with the block and to
 start the match finder on the first cycle of ``in_ready`` after release.
 
-If you simulate the block's RTL from a random initial state, note that the
-framer's handshake assertions can fire in those first cycles, because their
-guard is the unit reset register, which is still random. Start the
-simulation from a zero state, as the block's bench does, or turn the
-assertions on after the third edge of reset.
+In release 1.1-eco1, ``rst_n`` closes ``in_ready`` and ``out_valid``
+itself, within 596 ps at the pins, so both handshakes are low from the
+moment ``rst_n`` is low, whatever the flops hold. ``make eco-xcheck``
+checks this from the first edge on the patched RTL and its synthesized
+netlist. ``out_bytes``, ``out_last`` and ``out_data`` still follow the
+random state until the third edge, but they mean nothing while
+``out_valid`` is low. No beat is taken or offered while ``rst_n`` is low,
+so the neighbours need not hold ``in_valid`` or ``out_ready`` low:
+
+- Hold ``rst_n`` low from power-up, and run ``clk`` for at least 16 cycles
+  before you release it, as in release 1.1. If ``rst_n`` is high at
+  power-up, both ports follow the random state until it falls, and a beat
+  that crosses them before then is part of no block or packet.
+- Count a beat only at an edge at which valid and ready are both high.
+  The neighbours' registers see both ports low at every edge that comes at
+  least one period after ``rst_n`` falls at the block's pin, because the
+  596 ps leave the 480 ps outside budget and the 35 ps of uncertainty
+  within 1.111 ns.
+- Start the match finder on the first cycle of ``in_ready`` after release,
+  as in release 1.1.
+
+A reset of the block alone in mid-traffic closes both ports in the same
+way, at the fall of ``rst_n`` rather than at the third edge of the table
+above. :doc:`interface`, section Reset, gives what happens to a beat that
+the ports no longer show and to a pulse shorter than 16 cycles.
+
+In both releases, if you simulate the block's RTL from a random initial
+state, note that the framer's handshake assertions can fire in those first
+cycles, because their guard is the unit reset register, which is still
+random. Start the simulation from a zero state, as the block's bench does,
+or turn the assertions on after the third edge of reset.
 
 Scan mode
 ~~~~~~~~~

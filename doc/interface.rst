@@ -267,25 +267,76 @@ Reset
 ``rst_n`` may be asserted at any time and must be held low for at least 16
 cycles with ``clk`` running. Both its assertion and its release are
 synchronized by two flops, and then registered once more in each unit, so
-every unit enters and leaves reset on a clock edge, three cycles after
-``rst_n`` is sampled.
+every unit enters and leaves reset on a clock edge, the third rising edge of
+``clk`` that samples the new level of ``rst_n``.
 
-- ``in_ready`` falls in the first cycle in which the input logic is in
-  reset. A beat that was accepted before then belongs to the discarded
-  state: its block never leaves.
-- ``out_valid`` falls in the first cycle in which the output logic is in
-  reset. A packet in flight is cut without ``out_last``. The frame writer
-  must drop a packet whose ``out_last`` it has not seen when a header beat
+These rules hold in release 1.1 and in release 1.1-eco1:
+
+- Every register, the configuration and the block numbers return to their
+  reset values. The memories keep their contents, and nothing reads an
+  entry that the current block has not written.
+- A beat that was accepted before the input logic entered reset belongs to
+  the discarded state: its block never leaves.
+- A packet in flight is cut without ``out_last``. The frame writer must drop
+  a packet whose ``out_last`` it has not seen when a header beat
   (``out_bytes`` = 0) arrives.
 - The match finder is not told of the reset. If it goes on with a block
   that was cut, that block's remaining beats arrive without the
   block-start flag, and the block closes with error 6 and sends only its
   status packet.
-- Both ports stay closed until the logic behind them has left reset. The
-  first beat after that may be offered in the first cycle in which
-  ``in_ready`` is high.
-- Every register, the configuration and the block numbers return to their
-  reset values. The memories keep their contents, and nothing reads an
-  entry that the current block has not written.
+- Both ports stay closed until the logic behind them has left reset.
+  ``in_ready`` rises after the fourth edge that samples ``rst_n`` high, so
+  the first beat after reset can be taken at the fifth. It may be offered
+  in the first cycle in which ``in_ready`` is high.
+- ``out_bytes`` is 0 and ``out_last`` is low from the third edge that
+  samples ``rst_n`` low until the output logic leaves reset. ``out_data``
+  is not cleared, so read it only with ``out_valid``.
 
-In ``scan_mode`` the synchronizer is bypassed and ``rst_n`` acts directly.
+The two releases differ in when the handshakes close:
+
+=====================================  =================================  =====================================
+Case                                   Release 1.1                        Release 1.1-eco1
+=====================================  =================================  =====================================
+``rst_n`` falls                        ``in_ready`` and ``out_valid``     ``in_ready`` and ``out_valid`` fall
+                                       fall at the third edge that        within 596 ps at the pins, with no
+                                       samples ``rst_n`` low              clock edge
+power-up with ``rst_n`` low, before    ``in_ready`` and ``out_valid``     ``in_ready`` and ``out_valid`` low
+the third edge                         take any value
+``out_valid`` falls with no transfer   only when the output logic enters  only when ``rst_n`` falls
+                                       reset
+=====================================  =================================  =====================================
+
+In release 1.1-eco1, ``in_ready`` and ``out_valid`` are low whenever
+``rst_n`` is low, from power-up on and whatever the registers hold. In an
+RTL or gate simulation without delays they fall in the same time step as
+``rst_n``. They are closed by ``rst_n`` itself, ahead of the synchronizer,
+while the units keep running on their own handshakes until they enter
+reset. A beat is transferred only at an edge at which valid and ready are
+both high at the ports, so:
+
+- An input beat offered while ``in_ready`` is low is not taken. The input
+  logic may still have read it, but it is part of the state that the reset
+  discards.
+- An output beat that ``out_valid`` no longer shows is not delivered, and
+  the frame writer must not count it. The output logic may have moved on
+  from it, but its packet is cut, as above. Under back-pressure the
+  offered beat is withdrawn when ``rst_n`` falls.
+- When ``rst_n`` falls so close to an edge that a neighbour can sample
+  either level, both outcomes are consistent. An input beat seen as taken
+  belongs to the discarded state, and an output packet seen to end with
+  that beat is complete.
+
+A low pulse of ``rst_n`` shorter than 16 cycles is outside this interface.
+In release 1.1-eco1, a pulse of at least 4 cycles still resets every unit
+and keeps both ports closed from its start until the logic behind them has
+left reset. A shorter pulse can end before the units enter reset, which
+reopens the ports on state that is about to be discarded, or not reach the
+units at all. The block and a neighbour can then disagree on whether a beat
+was taken, so such a pulse must be followed by a reset of at least 16
+cycles of the block and both neighbours. In release 1.1 a shorter pulse
+either resets the units or has no effect.
+
+In ``scan_mode`` the synchronizer is bypassed and ``rst_n`` acts directly,
+so every unit enters and leaves reset at the first edge that samples the
+new level. In release 1.1-eco1 the handshakes follow ``rst_n`` in this
+mode too.
