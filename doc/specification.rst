@@ -345,3 +345,216 @@ vectors into ``tests/cases/``. The self-checking testbench
 and its workload run prints ``FIGURE block_cycles N``, the largest number
 of cycles between the last beats of two successive 1,024-sequence sections
 with the output always ready.
+
+ECO 1: handshakes closed in reset
+---------------------------------
+
+Release 1.1-eco1 closes ``in_ready`` and ``out_valid`` whenever ``rst_n``
+is low. In release 1.1 both ports are gated by the unit reset registers,
+which take the reset at the third edge that samples ``rst_n`` low. After
+power-up the ports therefore follow random state until that edge, and in a
+reset of the block alone they stay open for three cycles after ``rst_n``
+falls. The RTL is frozen, so the change is a functional ECO on the routed
+database of release 1.1. The RTL and constraint change is
+``eco/eco1.patch``, which ``make eco1`` applies to a copy of the frozen
+sources in ``build/eco1/src`` before it synthesizes and checks the copy.
+The frozen files are not touched, so ``make`` still rebuilds the released
+database.
+
+Gating
+~~~~~~
+
+The top level ANDs each port with ``rst_n``:
+
+=============  ===============================  ===================================
+Port           Release 1.1-eco1                 Release 1.1
+=============  ===============================  ===================================
+``in_ready``   ``ingest_in_ready & rst_n``      ``in_ready`` of ``ingest``
+``out_valid``  ``framer_out_valid & rst_n``     ``out_valid`` of ``framer``
+=============  ===============================  ===================================
+
+The units are unchanged. ``ingest`` still fills its skid buffer on its own
+``in_ready``, and ``framer`` still pops its output skid on ``slot_valid[0]``
+and ``out_ready``. ``rst_n`` reaches no register through the new gates, so
+``u_reset_sync.stage_first`` stays the only register that samples it, and
+the two-flop synchronizer is kept as it is.
+
+The gates cannot make a port glitch high. ``rst_n`` enters each port
+through exactly one gate input, and the port is a positive function of it,
+so a fall of ``rst_n`` can only take the port low, once. A rise can take
+the port high only while the unit's own handshake is high, which it is not
+after any low pulse of 4 cycles or more, because the unit reset register
+holds it low by then. The other gate inputs are register outputs, timed in
+the clock domain as before. Synthesis maps each port to one ``AND3x1``,
+with ``rst_n`` beside two inputs that come from the unit's registers, and
+``make eco-timing`` fails if a cell between ``rst_n`` and a port takes
+``rst_n`` on more than one input.
+
+Beats at the ports
+~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is asynchronous to ``clk``, so the ports can fall at any point
+of a cycle, and a neighbour that samples them near the fall can see either
+level. The block does not follow what the neighbour saw. Instead, every beat
+that the units take or send once ``rst_n`` has fallen belongs to state that
+the reset discards, and the reset is certain to follow:
+
+- Input. While ``rst_n`` is low, ``ingest`` can take a beat on its own
+  handshake until it enters reset. The beat is then in the skid buffer or
+  the parse pipeline, which the reset clears, with the block and the
+  configuration, before any of it can leave the block. The match finder
+  sees no transfer.
+- Output. While ``rst_n`` is low, ``framer`` can pop a beat on
+  ``out_ready``. The beat is lost, its packet has no ``out_last``, and the
+  frame writer drops the packet at the next header, as it does for any
+  packet that a reset cuts. With ``out_ready`` low nothing pops, and the
+  offered beat is withdrawn when ``rst_n`` falls.
+- A fall at an edge. A beat that the match finder sees as taken is
+  discarded like any beat accepted before a reset. An output packet that
+  the frame writer sees end with that beat is complete, because all of it
+  left before the cut.
+
+The reset follows because ``rst_n`` reaches the first synchronizer stage
+within 691 ps of the pin (section Timing budgets). The first edge that
+samples the low cleanly comes at most one period and the flop's sampling
+window after that, whether or not an earlier edge went metastable, and the
+units take the reset two edges later. With clock to output that is about
+4.1 ns after the fall at most, within 4 periods (4.44 ns). A low pulse of 4
+cycles or more therefore resets every unit and keeps both ports closed
+without a gap until the units leave reset.
+
+A shorter pulse is forbidden by the interface, and the ECO does not make
+it safe. It can end before the units take the reset, which reopens the
+ports for up to 3 cycles on state that is about to be discarded, and a
+pulse shorter than about 2 cycles may not be sampled at all. Either way the
+block and a neighbour can disagree on a beat (an input beat taken twice, or
+a beat missing from an output packet that still ends), and only a reset of
+the block and both neighbours clears it. Release 1.1 was immune to such
+pulses, because its ports moved only with the unit reset registers. Gating
+the ports with the synchronizer's output as well would bring the limit down
+to 3 cycles, and was left out to keep the change to two gates.
+
+With ``scan_mode`` high the bypass lets the units take ``rst_n`` at the
+next edge, and the ports follow ``rst_n`` as in functional use. The tester
+drives ``rst_n`` on its own clock, so no beat is in doubt. If ``rst_n`` is
+high at power-up, no reset has happened yet, and the ports follow the
+random state until ``rst_n`` falls, as in release 1.1.
+
+Timing bound
+~~~~~~~~~~~~
+
+The path from the ``rst_n`` pin to the ``in_ready`` and ``out_valid`` pins
+is bounded to 596 ps at SS in every mode. That is the budget of every
+output from its register (1,111 - 480 - 35 ps), so a fall of ``rst_n``
+reaches the neighbours' registers within one period, and they see both
+ports low at every edge that comes at least 1.111 ns after ``rst_n`` falls
+at the pin. The timer counts the input and output delays in a maximum-delay
+path, so each file adds them to the bound, and adds back the mean clock
+arrival for ``-ignore_clock_latency`` as the existing bound from ``rst_n``
+does:
+
+=======================  ================================================  ======================================
+File                     ``set_max_delay -ignore_clock_latency``           Hold
+=======================  ================================================  ======================================
+``func.sdc``             420 + 596 + 480 ps + mean arrival                 waived, as on every path from ``rst_n``
+``scan_shift.sdc``       3,000 + 596 + 3,000 ps + mean arrival             checked
+``flow.sdc``             420 + 596 + 480 ps + mean arrival at SS           checked
+=======================  ================================================  ======================================
+
+The exception names only the paths from ``rst_n`` to the two ports and
+takes precedence over the bound of one period from ``rst_n``, which still
+holds the synchronizer and the bypass. In ``scan_shift`` it is tighter than
+the 10 ns clock, and in ``func`` its path starts at an asynchronous input,
+so no exception inside the clock domain is added. On the synthesized
+netlist of the patched copy, without wires, each path takes 110.5 ps from
+pin to pin with 485.5 ps of slack in all three files (``make eco-timing``).
+In the routed block each branch of ``rst_n`` runs about 250 um, from the
+middle of the north edge to an end of the south edge, which is about 40 fF
+and 5.6 kohm with the fitted wire values, so each branch may need one
+repeater to keep its slew within the kit's limit.
+
+Crossing and scan
+~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration (``signoff/fse_encoder_eco1.toml``) lists
+the new use of ``rst_n`` ahead of the entry for the synchronizer:
+
+.. code-block:: toml
+
+   [[crossing]]
+   scheme = "other"
+   from = ["rst_n"]
+   to = ["in_ready", "out_valid"]
+   modes = ["func"]
+
+Its scheme is ``other`` because no register samples ``rst_n`` on this path,
+and its reason names the gates, the bound and the discard rule above. In
+``scan_shift`` the existing entry for the bypass covers it.
+
+The ECO adds no register, so the eight chains keep their lengths. The two
+gates are observed at the ports in capture. The synchronizer's two flops
+stay off the chains, so that the first stage feeds only the second
+(:doc:`integration`, section Test).
+
+Cells and nets
+~~~~~~~~~~~~~~
+
+The physical ECO starts from the routed database of release 1.1
+(``build/flow/final.odb``) and keeps its ports, pins, pin order, outline,
+placement and clock tree:
+
+- Insert a two-input AND between each port's present driver and the
+  port's buffer, with ``rst_n`` on its second input. Name the gates
+  ``eco1_in_ready`` and ``eco1_out_valid``, and place them beside the port
+  buffers, at the west and east ends of the south edge.
+- Connect ``rst_n`` from its input buffer to both gates, with one repeater
+  on a branch where the slew needs it, named ``eco1_rst_n_*``.
+
+=================  =====================================================  ==========
+Figure             Expected                                               Goal
+=================  =====================================================  ==========
+``cells_added``    4: two gates and one repeater on each branch           at most 6
+``nets_rerouted``  7: ``rst_n``, the two nets that the gates split, the   at most 10
+                   two gate outputs and the two repeater outputs
+=================  =====================================================  ==========
+
+The netlist that the ECO database is proved against is
+``build/eco1/synth.v``. It has 74,098 cells, against 74,041 for the frozen
+RTL with the same tools, because ABC maps the whole flat design again, so
+the equivalence check ties the ECO database to it by function and not by
+structure.
+
+Checks of the ECO
+~~~~~~~~~~~~~~~~~
+
+The targets below run on the patched copy. The four-state bench of the
+copy (``eco/eco1_xcheck.patch``) judges both handshakes from the first edge
+and the other control outputs from the fourth, as before. The two checks
+written for the ECO each have a demonstration, which must fail on a broken
+input. ``make eco1`` runs every target but ``eco-function``:
+
+====================================  ==========================================================  ========================================
+Target                                Shows                                                       Result
+====================================  ==========================================================  ========================================
+``eco-synth``                         the copy synthesizes with ``flow/synth.tcl``                74,098 cells
+``eco-timing``                        one gate per port, within the bound in every file           110.5 ps, 485.5 ps slack
+``eco-timing-demo``                   the frozen netlist, and a gate that takes ``rst_n`` twice   both fail
+``eco-xcheck``                        both handshakes known from the first edge, RTL and netlist  20 of 20
+``eco-xcheck-demo``                   the same bench on the frozen RTL                            both handshakes unknown at 3 of 16 edges
+``eco-smoke``                         one short block through the top level                       2 of 2 beats
+``eco-function``                      the released bench, coverage and mutants                    10 of 12 bench runs
+``eco-function ECO_SKIP=test=reset``  the same without the two reset runs                         bench, coverage and mutants pass
+====================================  ==========================================================  ========================================
+
+The two reset runs of the released bench fail on the patched copy with
+``BENCH FAIL out_valid dropped without a transfer``, at the fall of
+``rst_n``. The bench holds release 1.1's rule that an offered beat is
+withdrawn only when the output logic enters reset, so this is the change
+itself. Without those runs the mutants give 28 of 30 and 19 of 20, with
+the release's survivors 20, 29 and 91. Bench runs for the reset of release
+1.1-eco1 (power-up from random flops with ``rst_n`` low, and a reset in
+mid-traffic with the output stalled) are written from :doc:`interface`,
+section Reset, and are not part of this change.
+
+The sign-off configuration has been read by ``signoff validate`` only.
+There is no ECO database yet, so it has not been run.
