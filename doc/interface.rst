@@ -268,7 +268,9 @@ Reset
 cycles with ``clk`` running. Both its assertion and its release are
 synchronized by two flops, and then registered once more in each unit, so
 every unit enters and leaves reset on a clock edge, the third rising edge of
-``clk`` that samples the new level of ``rst_n``.
+``clk`` that samples the new level of ``rst_n``. A first synchronizer stage
+that goes metastable can add one edge, and every edge count below then moves
+with it.
 
 These rules hold in release 1.1 and in release 1.1-eco1:
 
