@@ -25,7 +25,7 @@ index 96ab382..fe64c22 100644
 +set_max_delay -ignore_clock_latency [expr {420 + 596 + 480 + [mean_clock_arrival clk]}] \
 +  -from [get_ports rst_n] -to [get_ports {in_ready out_valid}]
 diff --git a/constraints/scan_shift.sdc b/constraints/scan_shift.sdc
-index 813a339..fed6deb 100644
+index 813a339..1e7e8a3 100644
 --- a/constraints/scan_shift.sdc
 +++ b/constraints/scan_shift.sdc
 @@ -54,3 +54,9 @@ set_input_delay {*}$outside -max 3000 [get_ports out_ready]
@@ -34,7 +34,7 @@ index 813a339..fed6deb 100644
  set_output_delay {*}$outside -min 0 [get_ports {out_valid out_data[*] out_bytes[*] out_last}]
 +
 +# Reset to the stream ports
-+# rst_n closes in_ready and out_valid through one gate each, as in func. Hold that path to the same 596 ps from pin
++# rst_n closes in_ready and out_valid through one gate each, as in func. Bound that path to the same 596 ps from pin
 +# to pin, with this mode's 3 ns input and output delays added to the bound. The path keeps its hold check.
 +set_max_delay -ignore_clock_latency [expr {3000 + 596 + 3000 + [mean_clock_arrival clk]}] \
 +  -from [get_ports rst_n] -to [get_ports {in_ready out_valid}]
