@@ -101,3 +101,4 @@ check-floorplan: $(OUT)/place.odb
 include tests/tests.mk
 include flow/back_end.mk
 include flow/checks.mk
+include eco/tests.mk
