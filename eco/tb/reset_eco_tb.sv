@@ -190,7 +190,10 @@ module reset_eco_tb;
     logic [63:0] beat;
     input_beats.delete();
     fd = $fopen(path, "r");
-    if (fd == 0) stop($sformatf("cannot open %s", path));
+    if (fd == 0) begin
+      stop($sformatf("cannot open %s", path));
+      return;
+    end
     while ($fgets(line, fd) > 0) begin
       if (line.len() < 16 || line[0] == "#") continue;
       if ($sscanf(line, "%h", beat) != 1) stop($sformatf("bad line in %s: %s", path, line));
@@ -209,7 +212,10 @@ module reset_eco_tb;
     expected_bytes.delete();
     expected_last.delete();
     fd = $fopen(path, "r");
-    if (fd == 0) stop($sformatf("cannot open %s", path));
+    if (fd == 0) begin
+      stop($sformatf("cannot open %s", path));
+      return;
+    end
     while ($fgets(line, fd) > 0) begin
       if (line.len() < 16 || line[0] == "#") continue;
       if ($sscanf(line, "%h %h %h", data, bytes, last) != 3) stop($sformatf("bad line in %s: %s", path, line));
