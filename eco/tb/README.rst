@@ -47,11 +47,13 @@ Cut          State when ``rst_n`` falls                                         
 ``both``     all four handshake signals high                                       ``random``
 ===========  ====================================================================  ===========
 
-Each cut is followed once by ``short`` and once by ``reset_b``, each with its
-first beat offered during the reset and offered once ``in_ready`` is high.
-The input stream keeps offering its beat while ``rst_n`` is low, so a beat
-taken behind a low ``in_ready`` shows as a duplicate in the output. The
-first reset of a traffic run is judged only from the third edge, as the
+In every cut a packet is in flight, with ``out_valid`` high on a beat that
+is not its last. Each cut runs four times, followed by ``short`` or by
+``reset_b``, with the first beat offered during the reset or once
+``in_ready`` is high. The input keeps offering a beat while ``rst_n`` is
+low. When the second case is ``short``, whose first beat is a whole block, a
+beat taken behind a low ``in_ready`` shows as an extra block in the output.
+The first reset of a traffic run is judged only from the third edge, as the
 released design specifies, because power-up is the other target's subject.
 
 The runner builds the bench once for each design and reuses the build while
