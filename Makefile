@@ -102,3 +102,4 @@ include tests/tests.mk
 include flow/back_end.mk
 include flow/checks.mk
 include eco/eco.mk
+include eco/tests.mk
