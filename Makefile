@@ -103,3 +103,4 @@ include flow/back_end.mk
 include flow/checks.mk
 include eco/eco.mk
 include eco/tests.mk
+include eco/review.mk

@@ -1,0 +1,35 @@
+# ECO 1 reset review
+
+REVIEW_OUT ?= build/review
+REVIEW_RUN = python3 eco/review/run_review.py --models $(sort $(wildcard rtl/models/*.sv))
+REVIEW_PACKET_RUNS := pulse-1,pulse-2,pulse-3,pulse-4,pulse-5,pulse-15,glitch,glitch-skew,glitch-skew-input,edge-before,edge-after,scan-pulse-1,scan-glitch
+REVIEW_OPTION := $(REVIEW_OUT)/option/src
+
+.PHONY: eco-review eco-review-frozen eco-review-option
+
+# Every run on the patched copy
+eco-review: $(ECO_SRC)/patched
+	@mkdir -p $(REVIEW_OUT)
+	set -o pipefail; $(REVIEW_RUN) --rtl $(ECO_RTL) --work $(REVIEW_OUT)/eco1 2>&1 | tee $(REVIEW_OUT)/eco1.log
+
+# Release 1.1 keeps every packet whole through the same pulses, but leaves its ports open after rst_n falls, so the
+# closure check must fail on it
+eco-review-frozen:
+	@mkdir -p $(REVIEW_OUT)
+	set -o pipefail; $(REVIEW_RUN) --rtl $(RTL_FILES) --runs $(REVIEW_PACKET_RUNS) --consistency-only \
+	  --work $(REVIEW_OUT)/frozen 2>&1 | tee $(REVIEW_OUT)/frozen.log
+	$(REVIEW_RUN) --rtl $(RTL_FILES) --runs powerhigh-1,stall-1 --work $(REVIEW_OUT)/frozen \
+	  > $(REVIEW_OUT)/frozen_closure.log 2>&1 || true
+	grep -E '^eco-review: |REVIEW FAIL' $(REVIEW_OUT)/frozen_closure.log | head -8
+	grep -q '^eco-review: powerhigh-1: FAIL' $(REVIEW_OUT)/frozen_closure.log
+	grep -q '^eco-review: stall-1: FAIL' $(REVIEW_OUT)/frozen_closure.log
+	@echo "eco-review-frozen: release 1.1 kept every packet whole and failed the closure check, as it must"
+
+# The patched copy with the synchronizer's output on both gates as well
+eco-review-option: $(ECO_SRC)/patched
+	rm -rf $(REVIEW_OPTION)
+	mkdir -p $(REVIEW_OPTION)
+	cp -r $(ECO_SRC)/rtl $(REVIEW_OPTION)/
+	patch -p1 -d $(REVIEW_OPTION) < eco/review/reset_gate.patch
+	set -o pipefail; $(REVIEW_RUN) --rtl $(patsubst $(ECO_SRC)/%,$(REVIEW_OPTION)/%,$(ECO_RTL)) \
+	  --work $(REVIEW_OUT)/option 2>&1 | tee $(REVIEW_OUT)/option.log
