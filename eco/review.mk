@@ -5,7 +5,7 @@ REVIEW_RUN = python3 eco/review/run_review.py --models $(sort $(wildcard rtl/mod
 REVIEW_PACKET_RUNS := pulse-1,pulse-2,pulse-3,pulse-4,pulse-5,pulse-15,glitch,glitch-skew,glitch-skew-input,edge-before,edge-after,scan-pulse-1,scan-glitch
 REVIEW_OPTION := $(REVIEW_OUT)/option/src
 
-.PHONY: eco-review eco-review-frozen eco-review-option
+.PHONY: eco-review eco-review-frozen eco-review-option eco-review-timing
 
 # Every run on the patched copy
 eco-review: $(ECO_SRC)/patched
@@ -33,3 +33,13 @@ eco-review-option: $(ECO_SRC)/patched
 	patch -p1 -d $(REVIEW_OPTION) < eco/review/reset_gate.patch
 	set -o pipefail; $(REVIEW_RUN) --rtl $(patsubst $(ECO_SRC)/%,$(REVIEW_OPTION)/%,$(ECO_RTL)) \
 	  --work $(REVIEW_OUT)/option 2>&1 | tee $(REVIEW_OUT)/option.log
+
+# Hold check and synchronous margin of the rst_n paths to the ports, on the patched copy's netlist
+eco-review-timing: $(ECO_OUT)/synth.v
+	@mkdir -p $(REVIEW_OUT)
+	for mode in $(ECO_MODES); do for corner in SS FF; do \
+	  KIT=$(KIT) NETLIST=$< MODE_SDC=$(ECO_SRC)/constraints/$$mode.sdc CORNER=$$corner $(STA) eco/review/reset_paths.tcl \
+	    > $(REVIEW_OUT)/reset_paths_$${mode}_$$corner.log 2>&1 || failed="$$failed $$mode/$$corner"; \
+	  grep -E '^reset-paths|^Error' $(REVIEW_OUT)/reset_paths_$${mode}_$$corner.log; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "eco-review-timing: failed in$$failed"; exit 1; fi
