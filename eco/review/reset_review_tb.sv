@@ -81,6 +81,7 @@ module reset_review_tb;
   bit  checking_closed = 1'b0;
   int  faults = 0;
   int  corrupt_packets = 0;
+  int  corrupt_cuts = 0;
   int  cut_packets = 0;
   int  complete_packets = 0;
   int  hidden_pops = 0;
@@ -352,6 +353,7 @@ module reset_review_tb;
     int quiet;
     int taken_before;
     int faults_before;
+    int corrupt_before;
     string outcome;
     repeat (4) @(posedge clk);
     quiet = 0;
@@ -364,7 +366,9 @@ module reset_review_tb;
     pulse_active = 1'b0;
     trials_with_reset += units_took_reset;
     faults_before = faults;
+    corrupt_before = corrupt_packets;
     judge_taken($sformatf("cut %0d", cut));
+    if (corrupt_packets != corrupt_before) corrupt_cuts++;
     outcome = "reset";
     if (!units_took_reset) outcome = "never reset";
     if (faults != faults_before || trial_open_edges > 0 || show)
@@ -416,8 +420,10 @@ module reset_review_tb;
         cuts_run++;
       end
     end
-    $display("[%s] %0d cuts run, %0d with a unit reset, %0d packets ended, %0d cut, %0d ended but not the model's",
-             case_name, cuts_run, trials_with_reset, complete_packets, cut_packets, corrupt_packets);
+    $display("[%s] %0d cuts run, %0d with a unit reset, %0d with a packet that ended but is not the model's",
+             case_name, cuts_run, trials_with_reset, corrupt_cuts);
+    $display("[%s] over all cuts: %0d packets ended, %0d cut by a header, %0d ended but not the model's", case_name,
+             complete_packets, cut_packets, corrupt_packets);
     $display("[%s] over all cuts: %0d transfers at the ports in the 4 edges after a fall before the units' reset, %0d beats popped and %0d taken by the units behind closed ports",
              case_name, open_edges, hidden_pops, hidden_pushes);
   endtask
