@@ -8,7 +8,8 @@ DR-16 to DR-18 come from a second reading of the plan and the requirements
 after the first layout runs, DR-19 from a check of the bench's status
 scenarios against the interface, and DR-20 to DR-27 from a reading of the
 power section of the specification against the requirements alone, with
-hand calculations and the kit's deck run on small test cells.
+hand calculations and the kit's deck run on small test cells. DR-28 to
+DR-33 come from the review of ECO 1, in the section below.
 Bench runs are named by their plusargs (see ``design.json``), model tests
 by their file under ``tests/model/``.
 
@@ -275,3 +276,168 @@ by their file under ``tests/model/``.
        typical-only memory views, and points to the integration notes for
        the controller's share (DR-11).
      - review of the text
+
+ECO 1: handshakes closed in reset
+---------------------------------
+
+ECO 1 (:doc:`specification`, section ECO 1: handshakes closed in reset) was
+reviewed from its patch, its constraints, its sign-off configuration and the
+changed sections of :doc:`interface` and :doc:`integration`. The review's
+bench drives the patched copy in RTL without delays, acting as both
+neighbours, and judges the packets that a frame writer would accept: every
+packet that ends with ``out_last`` must be one of the model's packets. Its
+targets are in ``eco/review.mk``:
+
+=========================  ======================================================================
+Target                     Runs
+=========================  ======================================================================
+``eco-review``             every run on the patched copy: pulses of 1 to 15 cycles, glitches
+                           with and without a delay between the two branches of ``rst_n``,
+                           falls 5 ps before and after an edge, ``scan_mode`` pulses, power-up
+                           with ``rst_n`` high and the output stalled across reset and release
+``eco-review-frozen``      the pulse and glitch runs on release 1.1, which must keep every
+                           packet whole, and two runs that must fail its closed-port check
+``eco-review-option``      every run on the patched copy with ``eco/review/reset_gate.patch``
+``eco-review-timing``      the hold check and pin-to-pin delay of both port paths from ``rst_n``
+                           in every mode at SS and FF, on the patched copy's netlist
+=========================  ======================================================================
+
+These checks found nothing to change. Power-up with random flops and
+``rst_n`` high, then a reset at a random point, closed both ports 10 ps
+after the fall and ran ``short`` in full. An output stalled through the
+reset and 40 edges past release, with the input offered throughout, lost
+nothing, and the reset handshake tests passed on the patched copy (``make
+eco-reset``, 20 and 16 runs). Pulses of 3 to 15 cycles, full resets falling
+5 ps before or after an edge, and pulses and glitches in ``scan_mode`` left
+every packet whole. In the synthesized netlist each port is an
+``AND3x1_ASAP7_75t_R`` with ``rst_n`` on one input and the other two from
+the ``skid_ready``, ``slot_valid[0]`` and unit reset flops through an
+inverter or a buffer, and the two gates drive nothing but the ports, so
+they cannot upset scan shift or capture. The timer takes the new bound in
+every mode (1,496 ps in ``func`` and ``flow``, 6,596 ps in ``scan_shift``,
+before the mean arrival), the reference-pin latency of the output delay
+does not enter the required time, and the 4-cycle limit holds, because the
+units take the reset at most 691 + 3 x 1,111 ps after the fall plus the
+flop's sampling window. A later rise of ``rst_n`` can then raise a port
+only for part of the cycle after that edge, within the output budget that
+the neighbours allow for. The crossing entries are in the order that the
+sign-off tool's rules need, but whether an output port can be named in
+``to`` and whether the ``reset`` scheme accepts the two gates can only be
+seen on the ECO's database, which does not exist yet.
+
+A fix marked applied is in the documents. A fix marked proposed is not in
+``eco/eco1.patch`` or ``eco/eco.mk`` yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-28
+     - A low pulse of ``rst_n`` of 1 or 2 cycles in mid-traffic. The ports
+       close at once, but ``framer`` pops the offered beat on its own
+       handshake, and the ports reopen before the units take the reset.
+       The frame writer then takes a packet that ends with ``out_last`` but
+       lacks a beat or ends with the next packet's tail, for example ``cut
+       5: packet of 2 beats from taken beat 4 ended with out_last but is not
+       the model's (model packet 2 has 3 beats)``. 8 of 97 cuts go wrong for
+       1 cycle, 35 of 97 for 2 cycles and 8 of 97 for a 300 ps glitch across
+       an edge. Release 1.1 keeps every packet whole in the same runs. The
+       interface's remedy, a later reset of the block and both neighbours,
+       cannot recall a packet that the frame writer has already taken.
+     - major
+     - Applied: :doc:`interface` (section Reset), :doc:`integration`
+       (section After power-up) and the specification say what such a
+       pulse does, and require ``rst_n`` to be free of pulses shorter than
+       16 cycles, glitches included. Proposed: ``eco/review/reset_gate.patch``
+       ANDs both gates with the synchronizer's output as well, which holds
+       the ports closed from the edge after the first one that samples the
+       pulse. The 2-cycle runs then pass, and the 1-cycle runs go wrong in 6
+       of 97 cuts.
+     - ``make eco-review`` (``pulse-1``, ``pulse-2``, ``glitch``), ``make
+       eco-review-frozen``, ``make eco-review-option``
+   * - DR-29
+     - A glitch that the synchronizer does not sample. The constraints bound
+       the two branches of ``rst_n`` only from above (691 ps to
+       ``stage_first``, 596 ps to the ports), so a 300 ps glitch can cover
+       an edge at the ports and miss it at ``stage_first``. With the
+       synchronizer's branch 400 ps longer, no unit ever enters reset. At the
+       output 48 of 97 cuts leave a packet that ends with a beat missing. At
+       the input all 40 cuts take a beat twice, for example a section of
+       24 beats where the model has 23 (``cut 24``), and the block goes on
+       with the wrong block. Release 1.1 ignores the glitch in all 137 cuts.
+     - major
+     - No RTL change removes this while ``rst_n`` closes the ports without a
+       clock edge, which the ECO needs at power-up. Applied: the documents
+       require ``rst_n`` from a register or from a reset controller whose
+       output cannot glitch. Proposed: the engine's reset tree is checked
+       for a gate after its last register.
+     - ``make eco-review`` (``glitch-skew``, ``glitch-skew-input``), ``make
+       eco-review-frozen``
+   * - DR-30
+     - A reset of the block alone in mid-traffic. The ports now fall at any
+       point of the cycle, and ``func`` sets no minimum on the path, so a
+       neighbour register can take a falling port inside its setup and hold
+       window and go metastable, or two of its registers can take different
+       values. Neither is one of the two outcomes that :doc:`interface`
+       calls consistent. If ``rst_n`` comes from a register on ``clk`` with
+       the 420 ps input budget, a port falls up to 420 + 596 = 1,016 ps
+       after the launching edge, while a neighbour needs it by 596 ps. The
+       synthesized path takes 110.5 ps at SS without wires, 65.5 ps inside
+       the 176 ps that this leaves, and the plan's own figures for a routed
+       branch (about 250 um, 40 fF and 5.6 kohm) add wire delay of the same
+       order. Release 1.1's ports moved only on clock edges.
+     - major
+     - Proposed: for a reset of the block alone, :doc:`interface` asks that
+       ``in_valid`` and ``out_ready`` be held low at every edge from the one
+       before ``rst_n`` falls to the fourth after it, so that no transfer
+       depends on a falling port. This replaces the sentence in
+       :doc:`integration` that the neighbours need not hold them low. The
+       alternative is a bound of 176 ps from pin to pin in ``func.sdc`` and
+       ``flow.sdc`` with ``rst_n`` driven from a register on ``clk``.
+     - ``make eco-review-timing`` (pin-to-pin delay and its margin), the
+       argument in the failing case
+   * - DR-31
+     - In ``func`` the waiver ``set_false_path -hold -from [get_ports
+       rst_n]``, whose comment says that ``rst_n`` enters only the
+       synchronizer, now also removes the hold check of both port paths.
+       ``make eco-review-timing`` prints ``no hold check`` for ``in_ready``
+       and ``out_valid`` in ``func`` at SS and FF. A waiver on the registers
+       alone keeps both checks, which pass with 63.5 ps at SS and 26.7 ps at
+       FF on the synthesized netlist, as they do in ``scan_shift`` and
+       ``flow``.
+     - minor
+     - Proposed: in the patch's ``func.sdc``, replace the waiver with
+       ``set_false_path -hold -from [get_ports rst_n] -to [all_registers
+       -data_pins]``, say in its comment that the port paths keep their
+       hold check, and mark the hold of ``func.sdc`` as checked in the
+       specification's table.
+     - ``make eco-review-timing``, which fails in ``func`` until then
+   * - DR-32
+     - :doc:`interface` and :doc:`integration` said that no input reaches an
+       output in the same cycle, and the views of release 1.1 have no arc
+       from ``rst_n`` to ``in_ready`` or ``out_valid``. The plan writes no
+       new views, so the engine would time its neighbours without the new
+       path.
+     - minor
+     - Applied: both documents name ``rst_n`` as the exception, and the
+       integration notes say to time the path with views written from the
+       ECO's database. Proposed: the plan runs ``make views`` and ``make
+       check-views`` on the ECO's database and checks that the SS model has
+       both arcs within 596 ps.
+     - review of the text
+   * - DR-33
+     - ``make eco-timing`` checks that ``rst_n`` enters one input of one
+       cell on ``build/eco1/synth.v``, where each port is an ``AND3x1``. The
+       physical ECO inserts two-input ANDs into the routed database
+       instead, and nothing checks on that database that ``rst_n`` enters a
+       single input. The equivalence check ties the two by function only.
+     - minor
+     - Proposed: a target beside ``eco-timing`` runs ``eco/timing.tcl`` on
+       a netlist written from ``build/eco1/final.odb`` in all three modes,
+       and ``make eco1`` runs it once the database exists.
+     - none yet
