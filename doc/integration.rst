@@ -78,8 +78,10 @@ Timing at the boundary
 ----------------------
 
 Every stream port is registered inside the block, and no input reaches an
-output in the same cycle. The block was timed with these assumptions
-(``constraints/func.sdc`` and ``constraints/scan_shift.sdc``):
+output in the same cycle, except ``rst_n`` in release 1.1-eco1, which
+reaches ``in_ready`` and ``out_valid`` through one gate each. The block was
+timed with these assumptions (``constraints/func.sdc`` and
+``constraints/scan_shift.sdc``):
 
 ========================  ================================================================================
 Item                      Value
@@ -111,7 +113,10 @@ models.
 the block samples it as data in two flops. The constraints give it the same
 420 ps input delay as the other inputs, bound its wire inside the block to
 one period and check no hold in ``func``. In ``scan_shift`` it is timed like
-any other test input.
+any other test input. In release 1.1-eco1 its path to ``in_ready`` and
+``out_valid`` is bounded to 596 ps from pin to pin in every mode. The views
+of release 1.1 have no arc from ``rst_n`` to either port, so time that path
+with views written from the ECO's own database.
 
 The clock tree of run 12, at sign-off:
 
@@ -205,6 +210,11 @@ so the neighbours need not hold ``in_valid`` or ``out_ready`` low:
   within 1.111 ns.
 - Start the match finder on the first cycle of ``in_ready`` after release,
   as in release 1.1.
+- Drive ``rst_n`` from a register or from a reset controller whose output
+  cannot glitch. In release 1.1-eco1 a low pulse shorter than 4 cycles,
+  a glitch included, can leave a packet that ends normally with a beat
+  missing, or a beat taken twice without any reset (:doc:`interface`,
+  section Reset).
 
 A reset of the block alone in mid-traffic closes both ports in the same
 way, at the fall of ``rst_n`` rather than at the third edge of the table

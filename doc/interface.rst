@@ -5,7 +5,9 @@ The block has one clock, one reset, an input stream, an output stream and
 the test pins. Every stream transfer happens on a rising edge of ``clk`` at
 which both ``valid`` and ``ready`` are high. Both streams are registered at
 the block's edge, so no input reaches an output or the other stream's
-handshake in the same cycle.
+handshake in the same cycle. In release 1.1-eco1, ``rst_n`` is the
+exception: it closes ``in_ready`` and ``out_valid`` through a gate without a
+clock edge (section Reset).
 
 Ports
 -----
@@ -331,12 +333,25 @@ both high at the ports, so:
 A low pulse of ``rst_n`` shorter than 16 cycles is outside this interface.
 In release 1.1-eco1, a pulse of at least 4 cycles still resets every unit
 and keeps both ports closed from its start until the logic behind them has
-left reset. A shorter pulse can end before the units enter reset, which
-reopens the ports on state that is about to be discarded, or not reach the
-units at all. The block and a neighbour can then disagree on whether a beat
-was taken, so such a pulse must be followed by a reset of at least 16
-cycles of the block and both neighbours. In release 1.1 a shorter pulse
-either resets the units or has no effect.
+left reset. A shorter pulse is not safe, because the units go on taking and
+sending beats on their own handshakes while the ports are closed:
+
+- A pulse shorter than 4 cycles can end before the units enter reset, and
+  the ports then reopen on state that is about to be discarded. In a
+  simulation without delays this happens for a pulse of 1 or 2 cycles. An
+  output beat sent while ``out_valid`` was low is lost, and its packet can
+  still end with ``out_last`` at the reopened port, short of that beat or
+  ending with the tail of the next packet.
+- A pulse shorter than one cycle may not be sampled by the synchronizer at
+  all, while a neighbour still samples a closed port, because the two
+  branches of ``rst_n`` inside the block have different delays. The units
+  then never enter reset, and an output beat lost or an input beat taken
+  twice stays in the stream.
+
+No later reset repairs a packet that the frame writer has already taken as
+complete, so ``rst_n`` must be free of such pulses at the pin, glitches
+included. In release 1.1 a shorter pulse either resets the units or has no
+effect.
 
 In ``scan_mode`` the synchronizer is bypassed and ``rst_n`` acts directly,
 so every unit enters and leaves reset at the first edge that samples the

@@ -426,13 +426,16 @@ without a gap until the units leave reset.
 A shorter pulse is forbidden by the interface, and the ECO does not make
 it safe. It can end before the units take the reset, which reopens the
 ports for up to 3 cycles on state that is about to be discarded, and a
-pulse shorter than about 2 cycles may not be sampled at all. Either way the
-block and a neighbour can disagree on a beat (an input beat taken twice, or
-a beat missing from an output packet that still ends), and only a reset of
-the block and both neighbours clears it. Release 1.1 was immune to such
+pulse shorter than about one cycle may not be sampled at all, in which case
+no reset follows. Either way the block and a neighbour can disagree on a
+beat (an input beat taken twice, or a beat missing from an output packet
+that still ends). The frame writer can take such a packet as complete
+before any reset, so no reset of the block and its neighbours repairs it,
+and ``rst_n`` must be free of such pulses. Release 1.1 was immune to such
 pulses, because its ports moved only with the unit reset registers. Gating
 the ports with the synchronizer's output as well would bring the limit down
 to 3 cycles, and was left out to keep the change to two gates.
+:doc:`design_review`, items DR-28 and DR-29, gives the cases.
 
 With ``scan_mode`` high the bypass lets the units take ``rst_n`` at the
 next edge, and the ports follow ``rst_n`` as in functional use. The tester
