@@ -5,9 +5,9 @@ The block has one clock, one reset, an input stream, an output stream and
 the test pins. Every stream transfer happens on a rising edge of ``clk`` at
 which both ``valid`` and ``ready`` are high. Both streams are registered at
 the block's edge, so no input reaches an output or the other stream's
-handshake in the same cycle. In release 1.1-eco1, ``rst_n`` is the
-exception: it closes ``in_ready`` and ``out_valid`` through a gate without a
-clock edge (section Reset).
+handshake in the same cycle. In release 1.1-eco1 the exception is
+``rst_n``, which closes ``in_ready`` and ``out_valid`` through a gate
+without a clock edge (section Reset).
 
 Ports
 -----
