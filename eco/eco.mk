@@ -59,7 +59,8 @@ eco-timing-demo: $(OUT)/synth.v $(ECO_OUT)/synth.v
 	grep -E '^eco-timing|^Error' $(ECO_OUT)/logs/timing_frozen.log
 	grep -q '^eco-timing: FAIL in_ready: no cell' $(ECO_OUT)/logs/timing_frozen.log
 	grep -q '^eco-timing: FAIL out_valid: no cell' $(ECO_OUT)/logs/timing_frozen.log
-	perl -0pe 's/\.A\([^)]*\),(\s*\.B\([^)]*\),\s*\.C\(rst_n\),\s*\.Y\(in_ready\))/.A(rst_n),$$1/' \
+	@# Connect the first input of the in_ready gate that is not rst_n to rst_n
+	perl -0pe 's/\.\w+\(\K(?!rst_n\))[^()]*(?=\),(?:\n\s+\.\w+\([^()]*\),)*\n\s+\.Y\(in_ready\))/rst_n/' \
 	  $(ECO_OUT)/synth.v > $(ECO_OUT)/synth_merged.v
 	! cmp -s $(ECO_OUT)/synth.v $(ECO_OUT)/synth_merged.v
 	KIT=$(KIT) NETLIST=$(ECO_OUT)/synth_merged.v MODE_SDC=$(ECO_SRC)/constraints/func.sdc $(STA) eco/timing.tcl \

@@ -39,27 +39,29 @@ index 813a339..1e7e8a3 100644
 +set_max_delay -ignore_clock_latency [expr {3000 + 596 + 3000 + [mean_clock_arrival clk]}] \
 +  -from [get_ports rst_n] -to [get_ports {in_ready out_valid}]
 diff --git a/rtl/fse_encoder.sv b/rtl/fse_encoder.sv
-index 997546f..e877f3b 100644
+index 997546f..032599e 100644
 --- a/rtl/fse_encoder.sv
 +++ b/rtl/fse_encoder.sv
-@@ -35,6 +35,16 @@ module fse_encoder #(
+@@ -35,6 +35,18 @@ module fse_encoder #(
      .reset    (reset)
    );
  
-+  // Close both handshakes while rst_n is low
++  // Close both handshakes while rst_n is low or the synchronizer holds the reset
 +  // rst_n gates the two ports directly, ahead of the synchronizer, so that they are closed from power-up on. It
 +  // reaches no register here, so the units keep their own handshakes, and a beat that they take or send while rst_n
-+  // is low is discarded by the reset that follows.
++  // is low is discarded by the reset that follows. The synchronizer's output keeps the ports closed from the edge
++  // after the first one that samples rst_n low, so that a pulse that ends before the units take the reset cannot
++  // reopen them on state that the reset is about to discard.
 +  logic ingest_in_ready;
 +  logic framer_out_valid;
 +
-+  assign in_ready = ingest_in_ready & rst_n;
-+  assign out_valid = framer_out_valid & rst_n;
++  assign in_ready = ingest_in_ready & rst_n & ~reset;
++  assign out_valid = framer_out_valid & rst_n & ~reset;
 +
    // Ingest to buffer and block_control
    logic         open_allow;
    logic         open_half;
-@@ -60,7 +70,7 @@ module fse_encoder #(
+@@ -60,7 +72,7 @@ module fse_encoder #(
      .reset_in           (reset),
      .scan_enable        (scan_enable),
      .in_valid           (in_valid),
@@ -68,7 +70,7 @@ index 997546f..e877f3b 100644
      .in_data            (in_data),
      .open_allow         (open_allow),
      .open_half          (open_half),
-@@ -326,7 +336,7 @@ module fse_encoder #(
+@@ -326,7 +338,7 @@ module fse_encoder #(
      .request_block       (request_block),
      .request_config      (request_config),
      .request_free        (request_free),

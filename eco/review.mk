@@ -3,9 +3,8 @@
 REVIEW_OUT ?= build/review
 REVIEW_RUN = python3 eco/review/run_review.py --models $(sort $(wildcard rtl/models/*.sv))
 REVIEW_PACKET_RUNS := pulse-1,pulse-2,pulse-3,pulse-4,pulse-5,pulse-15,glitch,glitch-skew,glitch-skew-input,edge-before,edge-after,scan-pulse-1,scan-glitch
-REVIEW_OPTION := $(REVIEW_OUT)/option/src
 
-.PHONY: eco-review eco-review-frozen eco-review-option eco-review-timing
+.PHONY: eco-review eco-review-frozen eco-review-timing
 
 # Every run on the patched copy
 eco-review: $(ECO_SRC)/patched
@@ -24,15 +23,6 @@ eco-review-frozen:
 	grep -q '^eco-review: powerhigh-1: FAIL' $(REVIEW_OUT)/frozen_closure.log
 	grep -q '^eco-review: stall-1: FAIL' $(REVIEW_OUT)/frozen_closure.log
 	@echo "eco-review-frozen: release 1.1 kept every packet whole and failed the closure check, as it must"
-
-# The patched copy with the synchronizer's output on both gates as well
-eco-review-option: $(ECO_SRC)/patched
-	rm -rf $(REVIEW_OPTION)
-	mkdir -p $(REVIEW_OPTION)
-	cp -r $(ECO_SRC)/rtl $(REVIEW_OPTION)/
-	patch -p1 -d $(REVIEW_OPTION) < eco/review/reset_gate.patch
-	set -o pipefail; $(REVIEW_RUN) --rtl $(patsubst $(ECO_SRC)/%,$(REVIEW_OPTION)/%,$(ECO_RTL)) \
-	  --work $(REVIEW_OUT)/option 2>&1 | tee $(REVIEW_OUT)/option.log
 
 # Hold check and synchronous margin of the rst_n paths to the ports, on the patched copy's netlist
 eco-review-timing: $(ECO_OUT)/synth.v

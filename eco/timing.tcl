@@ -13,8 +13,11 @@ read_verilog $netlist
 link_design fse_encoder
 puts "eco-timing: $netlist with $mode_sdc at SS"
 
-# Read the mode's constraints, which source the port budget helpers
-source $mode_sdc
+# Trace rst_n with scan_mode low, as in functional use, where rst_n is asynchronous. With scan_mode high the bypass
+# brings rst_n to each gate a second time through the synchronizer's output, with the same sense, and the tester
+# drives rst_n on its own clock there.
+set_case_analysis 0 [get_ports scan_mode]
+puts "eco-timing: tracing rst_n with scan_mode low"
 
 # Find every pin that rst_n reaches
 set reached {}
@@ -22,8 +25,9 @@ foreach pin [get_fanout -from [get_ports rst_n]] {
   dict set reached [get_full_name $pin] 1
 }
 
-# Check each port's cells from rst_n for a single entry of rst_n and the path for the bound
+# Check each port's cells from rst_n for a single entry of rst_n
 set failed 0
+set through {}
 foreach port $ports {
   set cells {}
   foreach pin [get_fanin -to [get_ports $port]] {
@@ -58,7 +62,15 @@ foreach port $ports {
     incr failed
     continue
   }
+  dict set through $port [join $names {, }]
+}
+unset_case_analysis [get_ports scan_mode]
 
+# Read the mode's constraints, which source the port budget helpers
+source $mode_sdc
+
+# Check the path of each port that passed for the bound
+foreach port [dict keys $through] {
   set path [find_timing_paths -from [get_ports rst_n] -to [get_ports $port] -path_delay max]
   if {![llength $path]} {
     puts "eco-timing: FAIL $port: no timed path from rst_n"
@@ -70,7 +82,7 @@ foreach port $ports {
   set points [get_property $path points]
   set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
   set slack [get_property $path slack]
-  set summary [format "through %s, %.1f ps pin to pin, slack %.1f ps" [join $names {, }] $delay $slack]
+  set summary [format "through %s, %.1f ps pin to pin, slack %.1f ps" [dict get $through $port] $delay $slack]
   if {$slack < 0} {
     puts "eco-timing: FAIL $port: $summary"
     incr failed
