@@ -11,17 +11,22 @@ index f7ffdc1..a24c27a 100644
 +set_max_delay -ignore_clock_latency [expr {420 + 596 + 480 + [mean_clock_arrival clk SS]}] \
 +  -from [get_ports rst_n] -to [get_ports {in_ready out_valid}]
 diff --git a/constraints/func.sdc b/constraints/func.sdc
-index 96ab382..fe64c22 100644
+index 96ab382..10a6754 100644
 --- a/constraints/func.sdc
 +++ b/constraints/func.sdc
-@@ -61,3 +61,9 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
+@@ -59,5 +59,12 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
+ # counts the bound from the clock source while the input delay counts from the mean clock arrival, so that arrival
+ # is added back, which leaves the wire a period less the 420 ps budget.
  set_max_delay -ignore_clock_latency [expr {1111 + [mean_clock_arrival clk]}] -from [get_ports rst_n]
- # rst_n enters only the first flop of the synchronizer, which samples it as data, so it keeps no hold check.
- set_false_path -hold -from [get_ports rst_n]
+-# rst_n enters only the first flop of the synchronizer, which samples it as data, so it keeps no hold check.
+-set_false_path -hold -from [get_ports rst_n]
++# rst_n reaches only one register, the first flop of the synchronizer, which samples it as data, so its paths to
++# registers keep no hold check. The waiver names register data pins only, so that the port paths below keep theirs.
++set_false_path -hold -from [get_ports rst_n] -to [all_registers -data_pins]
 +# rst_n also closes in_ready and out_valid through one gate each, without the synchronizer. Bound that path to 596 ps
 +# from pin to pin, the budget of every output from its register, so that the neighbours see both ports low at their
 +# first edge one period after rst_n falls. The input and output delays count in the path, so they are added to the
-+# bound, and the mean arrival is added back as above. The hold waiver above covers the path too.
++# bound, and the mean arrival is added back as above.
 +set_max_delay -ignore_clock_latency [expr {420 + 596 + 480 + [mean_clock_arrival clk]}] \
 +  -from [get_ports rst_n] -to [get_ports {in_ready out_valid}]
 diff --git a/constraints/scan_shift.sdc b/constraints/scan_shift.sdc
