@@ -40,8 +40,10 @@ $(ECO_OUT)/synth.v: $(ECO_OUT)/synth.hash
 	@mkdir -p $(ECO_OUT)/logs
 	OUT=$(ECO_OUT) RTL_FILES="$(ECO_RTL)" $(YOSYS) -q -l $(ECO_OUT)/logs/synth.log -c flow/synth.tcl
 
-# One gate from rst_n to each port, within the bound of every patched constraint file
-eco-timing: $(ECO_OUT)/synth.v
+# One gate from rst_n to each port, within the bound of every patched constraint file. ECO_TIMING_NETLIST takes
+# the check to a netlist written from the ECO's final database, which make does not build.
+ECO_TIMING_NETLIST ?= $(ECO_OUT)/synth.v
+eco-timing: $(ECO_TIMING_NETLIST)
 	@mkdir -p $(ECO_OUT)/logs
 	for mode in $(ECO_MODES); do \
 	  KIT=$(KIT) NETLIST=$< MODE_SDC=$(ECO_SRC)/constraints/$$mode.sdc $(STA) eco/timing.tcl \
