@@ -114,7 +114,8 @@ the block samples it as data in two flops. The constraints give it the same
 420 ps input delay as the other inputs, bound its wire inside the block to
 one period and check no hold in ``func``. In ``scan_shift`` it is timed like
 any other test input. In release 1.1-eco1 its path to ``in_ready`` and
-``out_valid`` is bounded to 596 ps from pin to pin in every mode. The views
+``out_valid`` is bounded to 596 ps from pin to pin in every mode, and keeps
+its hold check in ``func`` too. The views
 of release 1.1 have no arc from ``rst_n`` to either port, so time that path
 with views written from the ECO's own database.
 
@@ -197,7 +198,8 @@ checks this from the first edge on the patched RTL and its synthesized
 netlist. ``out_bytes``, ``out_last`` and ``out_data`` still follow the
 random state until the third edge, but they mean nothing while
 ``out_valid`` is low. No beat is taken or offered while ``rst_n`` is low,
-so the neighbours need not hold ``in_valid`` or ``out_ready`` low:
+so at power-up the neighbours need not hold ``in_valid`` or ``out_ready``
+low:
 
 - Hold ``rst_n`` low from power-up, and run ``clk`` for at least 16 cycles
   before you release it, as in release 1.1. If ``rst_n`` is high at
@@ -210,16 +212,20 @@ so the neighbours need not hold ``in_valid`` or ``out_ready`` low:
   within 1.111 ns.
 - Start the match finder on the first cycle of ``in_ready`` after release,
   as in release 1.1.
-- Drive ``rst_n`` from a register or from a reset controller whose output
-  cannot glitch. In release 1.1-eco1 a low pulse shorter than 4 cycles,
-  a glitch included, can leave a packet that ends normally with a beat
-  missing, or a beat taken twice without any reset (:doc:`interface`,
-  section Reset).
+- Drive ``rst_n`` as :doc:`interface`, section Reset, requires. In release
+  1.1-eco1 a short pulse or a glitch can leave a packet that ends normally
+  with a beat missing, or a beat taken twice, without any reset.
 
 A reset of the block alone in mid-traffic closes both ports in the same
 way, at the fall of ``rst_n`` rather than at the third edge of the table
-above. :doc:`interface`, section Reset, gives what happens to a beat that
-the ports no longer show and to a pulse shorter than 16 cycles.
+above. The ports then fall at any point of the cycle, so the match finder
+and the frame writer must not transfer across the fall. Have the reset
+controller stop both of them, ``in_valid`` and ``out_ready`` low, before it
+lowers ``rst_n``, and keep them stopped for the edges that
+:doc:`interface`, section Reset, names. Release 1.1 needed no such window,
+because its ports moved only on clock edges. The same section gives what
+happens to a beat that the ports no longer show and to a pulse shorter than
+16 cycles.
 
 In both releases, if you simulate the block's RTL from a random initial
 state, note that the framer's handshake assertions can fire in those first

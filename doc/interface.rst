@@ -267,7 +267,9 @@ Reset
 -----
 
 ``rst_n`` may be asserted at any time and must be held low for at least 16
-cycles with ``clk`` running. Both its assertion and its release are
+cycles with ``clk`` running. It must be free of glitches and of shorter low
+pulses at the pin, so drive it from a register or from a reset controller
+whose output cannot glitch. Both its assertion and its release are
 synchronized by two flops, and then registered once more in each unit, so
 every unit enters and leaves reset on a clock edge, the third rising edge of
 ``clk`` that samples the new level of ``rst_n``. A first synchronizer stage
@@ -314,8 +316,9 @@ In release 1.1-eco1, ``in_ready`` and ``out_valid`` are low whenever
 ``rst_n`` is low, from power-up on and whatever the registers hold. In an
 RTL or gate simulation without delays they fall in the same time step as
 ``rst_n``. They are closed by ``rst_n`` itself, ahead of the synchronizer,
-while the units keep running on their own handshakes until they enter
-reset. A beat is transferred only at an edge at which valid and ready are
+and held closed by the synchronizer's output from the second edge that
+samples ``rst_n`` low, while the units keep running on their own handshakes
+until they enter reset. A beat is transferred only at an edge at which valid and ready are
 both high at the ports, so:
 
 - An input beat offered while ``in_ready`` is low is not taken. The input
@@ -325,23 +328,31 @@ both high at the ports, so:
   the frame writer must not count it. The output logic may have moved on
   from it, but its packet is cut, as above. Under back-pressure the
   offered beat is withdrawn when ``rst_n`` falls.
-- When ``rst_n`` falls so close to an edge that a neighbour can sample
-  either level, both outcomes are consistent. An input beat seen as taken
-  belongs to the discarded state, and an output packet seen to end with
-  that beat is complete.
+
+The ports fall at any point of the cycle, and a neighbour register that
+samples a port as it falls can go metastable. For a reset of the block
+alone, while its neighbours keep running, hold ``in_valid`` and
+``out_ready`` low at every rising edge of ``clk`` from the last one before
+``rst_n`` falls to the fourth one after it. No transfer then depends on the
+level that a neighbour sees, and by the fourth edge both ports are held
+low from registers, timed like every other output. When the
+neighbours are reset with the block, their own reset discards what they
+sampled.
 
 A low pulse of ``rst_n`` shorter than 16 cycles is outside this interface.
-In release 1.1-eco1, a pulse of at least 4 cycles still resets every unit
+In release 1.1-eco1, a pulse of at least 3 cycles still resets every unit
 and keeps both ports closed from its start until the logic behind them has
 left reset. A shorter pulse is not safe, because the units go on taking and
 sending beats on their own handshakes while the ports are closed:
 
-- A pulse shorter than 4 cycles can end before the units enter reset, and
-  the ports then reopen on state that is about to be discarded. In a
-  simulation without delays this happens for a pulse of 1 or 2 cycles. An
-  output beat sent while ``out_valid`` was low is lost, and its packet can
-  still end with ``out_last`` at the reopened port, short of that beat or
-  ending with the tail of the next packet.
+- A pulse shorter than 3 cycles can end before the synchronizer holds the
+  ports closed, and the ports then reopen until the next edge on state
+  that is about to be discarded. In a simulation without delays this
+  happens for a pulse of 1 cycle, and a pulse of 2 cycles can do the same
+  when the first synchronizer stage goes metastable. An output beat sent
+  while ``out_valid`` was low is lost, and its packet can still end with
+  ``out_last`` at the reopened port, short of that beat or ending with the
+  tail of the next packet.
 - A pulse shorter than one cycle may not be sampled by the synchronizer at
   all, while a neighbour still samples a closed port, because the two
   branches of ``rst_n`` inside the block have different delays. The units
@@ -349,8 +360,7 @@ sending beats on their own handshakes while the ports are closed:
   twice stays in the stream.
 
 No later reset repairs a packet that the frame writer has already taken as
-complete, so ``rst_n`` must be free of such pulses at the pin, glitches
-included. In release 1.1 a shorter pulse either resets the units or has no
+complete. In release 1.1 a shorter pulse either resets the units or has no
 effect.
 
 In ``scan_mode`` the synchronizer is bypassed and ``rst_n`` acts directly,
