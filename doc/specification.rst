@@ -364,40 +364,77 @@ database.
 Gating
 ~~~~~~
 
-The top level ANDs each port with ``rst_n``:
+The top level ANDs each port with ``rst_n`` and with the inverse of the
+synchronizer's output ``reset``:
 
-=============  ===============================  ===================================
-Port           Release 1.1-eco1                 Release 1.1
-=============  ===============================  ===================================
-``in_ready``   ``ingest_in_ready & rst_n``      ``in_ready`` of ``ingest``
-``out_valid``  ``framer_out_valid & rst_n``     ``out_valid`` of ``framer``
-=============  ===============================  ===================================
+=============  =========================================  ===================================
+Port           Release 1.1-eco1                           Release 1.1
+=============  =========================================  ===================================
+``in_ready``   ``ingest_in_ready & rst_n & ~reset``       ``in_ready`` of ``ingest``
+``out_valid``  ``framer_out_valid & rst_n & ~reset``      ``out_valid`` of ``framer``
+=============  =========================================  ===================================
 
-The units are unchanged. ``ingest`` still fills its skid buffer on its own
-``in_ready``, and ``framer`` still pops its output skid on ``slot_valid[0]``
-and ``out_ready``. ``rst_n`` reaches no register through the new gates, so
-``u_reset_sync.stage_first`` stays the only register that samples it, and
-the two-flop synchronizer is kept as it is.
+``rst_n`` closes the ports as soon as it falls, from power-up on. ``reset``
+keeps them closed from the edge after the first one that samples ``rst_n``
+low until the synchronizer releases, so a pulse that ends before the units
+take the reset cannot reopen them. The units are unchanged. ``ingest``
+still fills its skid buffer on its own ``in_ready``, and ``framer`` still
+pops its output skid on ``slot_valid[0]`` and ``out_ready``. ``rst_n``
+reaches no register through the new gates, so ``u_reset_sync.stage_first``
+stays the only register that samples it, and the two-flop synchronizer is
+kept as it is.
 
-The gates cannot make a port glitch high. ``rst_n`` enters each port
-through exactly one gate input, and the port is a positive function of it,
-so a fall of ``rst_n`` can only take the port low, once. A rise can take
-the port high only while the unit's own handshake is high, which it is not
-after any low pulse of 4 cycles or more, because the unit reset register
-holds it low by then. The other gate inputs are register outputs, timed in
-the clock domain as before. Synthesis maps each port to one ``AND3x1``,
-with ``rst_n`` beside two inputs that come from the unit's registers, and
-``make eco-timing`` fails if a cell between ``rst_n`` and a port takes
+The gates cannot make a port glitch high. In functional use ``reset`` is
+the output of the synchronizer's second flop, so each gate has two inputs
+from the reset path: ``rst_n`` itself, on exactly one input, and the
+registered ``~reset``, which changes only at a clock edge. The port is a
+positive function of ``rst_n``.
+
+- When ``rst_n`` falls, it is the only gate input that changes between
+  edges, so the port can only fall, once. ``reset`` rises at a later edge
+  and only holds the port low.
+- When ``rst_n`` rises after a pulse of 3 cycles or more (section Beats at
+  the ports), ``reset`` is still high, so the rise does not reach the port.
+  ``reset`` falls at the second edge that samples ``rst_n`` high, while the
+  unit reset register still holds the unit's handshake low, and that
+  register releases one edge later. The port therefore opens at a clock
+  edge, from register outputs timed in the clock domain as before.
+
+With ``scan_mode`` high the bypass makes ``reset`` the inverse of
+``rst_n``, so ``rst_n`` reaches each gate twice, both times with the same
+sense. A fall closes the port at the earlier of the two arrivals and a rise
+opens it at the later one, so the port still moves once, and the tester
+drives ``rst_n`` on its own clock there. Synthesis maps the gates to these
+cells, with one ``INVx1`` of ``reset`` driving both:
+
+=============  ========================  ====================================================
+Port           Cell                      Inputs
+=============  ========================  ====================================================
+``in_ready``   ``AND3x1_ASAP7_75t_R``    ``rst_n``, ``~reset``, a ``NOR2x1`` of ``ingest``'s
+                                         two terms
+``out_valid``  ``AND4x1_ASAP7_75t_L``    ``rst_n``, ``~reset``, two terms from ``framer``
+=============  ========================  ====================================================
+
+``make eco-timing`` traces ``rst_n`` with ``scan_mode`` low, as in
+functional use, and fails if a cell between ``rst_n`` and a port takes
 ``rst_n`` on more than one input.
 
 Beats at the ports
 ~~~~~~~~~~~~~~~~~~
 
-``rst_n`` is asynchronous to ``clk``, so the ports can fall at any point
-of a cycle, and a neighbour that samples them near the fall can see either
-level. The block does not follow what the neighbour saw. Instead, every beat
-that the units take or send once ``rst_n`` has fallen belongs to state that
-the reset discards, and the reset is certain to follow:
+``rst_n`` is asynchronous to ``clk``, so the ports can fall at any point of
+a cycle. A neighbour register that samples a port as it falls can go
+metastable, or two of its registers can take different values. For a reset
+of the block alone the neighbours therefore hold ``in_valid`` and
+``out_ready`` low around the fall, as :doc:`interface`, section Reset,
+requires, so that no transfer depends on a falling port. When the engine
+resets the neighbours with the block, their own reset discards what they
+sampled.
+
+The units run on their own handshakes until they take the reset, so a
+neighbour that still drives ``in_valid`` or ``out_ready`` high after the
+fall, as one that is reset with the block can, meets only state that the
+reset discards:
 
 - Input. While ``rst_n`` is low, ``ingest`` can take a beat on its own
   handshake until it enters reset. The beat is then in the skid buffer or
@@ -409,32 +446,33 @@ the reset discards, and the reset is certain to follow:
   frame writer drops the packet at the next header, as it does for any
   packet that a reset cuts. With ``out_ready`` low nothing pops, and the
   offered beat is withdrawn when ``rst_n`` falls.
-- A fall at an edge. A beat that the match finder sees as taken is
-  discarded like any beat accepted before a reset. An output packet that
-  the frame writer sees end with that beat is complete, because all of it
-  left before the cut.
 
 The reset follows because ``rst_n`` reaches the first synchronizer stage
 within 691 ps of the pin (section Timing budgets). The first edge that
-samples the low cleanly comes at most one period and the flop's sampling
-window after that, whether or not an earlier edge went metastable, and the
-units take the reset two edges later. With clock to output that is about
-4.1 ns after the fall at most, within 4 periods (4.44 ns). A low pulse of 4
+samples the low cleanly comes at most one period after that, whether or not
+an earlier edge went metastable. ``reset`` rises one edge later, and its
+path from that edge through the inverter and the gates to the ports takes
+273 ps at SS on the synthesized netlist. ``reset`` therefore holds the
+ports closed at most 691 + 2 x 1,111 + 273 = 3,186 ps after the fall,
+within 3 periods (3,333 ps). The units take the reset one edge after
+``reset`` rises, about 4.1 ns after the fall at most. A low pulse of 3
 cycles or more therefore resets every unit and keeps both ports closed
-without a gap until the units leave reset.
+without a gap until the units leave reset. The routed path from
+``u_reset_sync.stage_second`` to each port must stay within 420 ps at SS
+for this, well inside its 596 ps output budget.
 
-A shorter pulse is forbidden by the interface, and the ECO does not make
-it safe. It can end before the units take the reset, which reopens the
-ports for up to 3 cycles on state that is about to be discarded, and a
+A shorter pulse is forbidden by the interface. A pulse of 2 cycles is safe
+when its first edge samples it cleanly, as in a simulation without delays,
+where every cut passes, but a metastable first edge leaves it a single
+edge. A pulse of 1 cycle can end before ``reset`` rises, which reopens the
+ports until the next edge on state that is about to be discarded, and a
 pulse shorter than about one cycle may not be sampled at all, in which case
 no reset follows. Either way the block and a neighbour can disagree on a
 beat (an input beat taken twice, or a beat missing from an output packet
 that still ends). The frame writer can take such a packet as complete
 before any reset, so no reset of the block and its neighbours repairs it,
 and ``rst_n`` must be free of such pulses. Release 1.1 was immune to such
-pulses, because its ports moved only with the unit reset registers. Gating
-the ports with the synchronizer's output as well would bring the limit down
-to 3 cycles, and was left out to keep the change to two gates.
+pulses, because its ports moved only with the unit reset registers.
 :doc:`design_review`, items DR-28 and DR-29, gives the cases.
 
 With ``scan_mode`` high the bypass lets the units take ``rst_n`` at the
@@ -456,25 +494,44 @@ path, so each file adds them to the bound, and adds back the mean clock
 arrival for ``-ignore_clock_latency`` as the existing bound from ``rst_n``
 does:
 
-=======================  ================================================  ======================================
+=======================  ================================================  =================================================
 File                     ``set_max_delay -ignore_clock_latency``           Hold
-=======================  ================================================  ======================================
-``func.sdc``             420 + 596 + 480 ps + mean arrival                 waived, as on every path from ``rst_n``
+=======================  ================================================  =================================================
+``func.sdc``             420 + 596 + 480 ps + mean arrival                 checked, with the waiver on ``rst_n`` narrowed to
+                                                                           register data pins
 ``scan_shift.sdc``       3,000 + 596 + 3,000 ps + mean arrival             checked
 ``flow.sdc``             420 + 596 + 480 ps + mean arrival at SS           checked
-=======================  ================================================  ======================================
+=======================  ================================================  =================================================
 
 The exception names only the paths from ``rst_n`` to the two ports and
 takes precedence over the bound of one period from ``rst_n``, which still
 holds the synchronizer and the bypass. In ``scan_shift`` it is tighter than
 the 10 ns clock, and in ``func`` its path starts at an asynchronous input,
-so no exception inside the clock domain is added. On the synthesized
-netlist of the patched copy, without wires, each path takes 110.5 ps from
-pin to pin with 485.5 ps of slack in all three files (``make eco-timing``).
-In the routed block each branch of ``rst_n`` runs about 250 um, from the
-middle of the north edge to an end of the south edge, which is about 40 fF
-and 5.6 kohm with the fitted wire values, so each branch may need one
-repeater to keep its slew within the kit's limit.
+so no exception inside the clock domain is added. In ``func`` the hold
+waiver on ``rst_n`` reads ``set_false_path -hold -from [get_ports rst_n]
+-to [all_registers -data_pins]``. It still covers the first synchronizer
+stage, the one register that ``rst_n`` reaches there, and leaves the two
+port paths their hold check, as in the other files.
+
+On the synthesized netlist of the patched copy, without wires, the paths
+measure as follows (``make eco-timing`` for the delay and setup slack at
+SS, ``make eco-review-timing`` for hold). In ``scan_shift`` and ``flow``
+``scan_mode`` is high or free, so the worst path runs through the bypass
+and the inverter of ``reset``:
+
+=============  ===========  ===========  ==============  ===================
+Port           Delay in     Setup slack  Delay through   Hold slack, SS / FF
+               ``func``     in ``func``  the bypass
+=============  ===========  ===========  ==============  ===================
+``in_ready``   110.5 ps     485.5 ps     219.7 ps        62.7 / 26.1 ps
+``out_valid``  95.0 ps      501.0 ps     202.4 ps        50.8 / 22.9 ps
+=============  ===========  ===========  ==============  ===================
+
+The hold slack is the same in all three files. In the routed block each
+branch of ``rst_n`` runs about 250 um, from the middle of the north edge to
+an end of the south edge, which is about 40 fF and 5.6 kohm with the fitted
+wire values, so each branch may need one repeater to keep its slew within
+the kit's limit.
 
 Crossing and scan
 ~~~~~~~~~~~~~~~~~
@@ -492,12 +549,14 @@ the new use of ``rst_n`` ahead of the entry for the synchronizer:
 
 Its scheme is ``other`` because no register samples ``rst_n`` on this path,
 and its reason names the gates, the bound and the discard rule above. In
-``scan_shift`` the existing entry for the bypass covers it.
+``scan_shift`` the existing entry for the bypass covers it. The path from
+``reset`` to the gates starts at ``u_reset_sync.stage_second`` and is timed
+in the clock domain like any other output.
 
 The ECO adds no register, so the eight chains keep their lengths. The two
-gates are observed at the ports in capture. The synchronizer's two flops
-stay off the chains, so that the first stage feeds only the second
-(:doc:`integration`, section Test).
+gates and their inverters are observed at the ports in capture. The
+synchronizer's two flops stay off the chains, so that the first stage feeds
+only the second (:doc:`integration`, section Test).
 
 Cells and nets
 ~~~~~~~~~~~~~~
@@ -506,26 +565,58 @@ The physical ECO starts from the routed database of release 1.1
 (``build/flow/final.odb``) and keeps its ports, pins, pin order, outline,
 placement and clock tree:
 
-- Insert a two-input AND between each port's present driver and the
-  port's buffer, with ``rst_n`` on its second input. Name the gates
-  ``eco1_in_ready`` and ``eco1_out_valid``, and place them beside the port
-  buffers, at the west and east ends of the south edge.
+- Insert a three-input AND between each port's present driver and the
+  port's buffer, with ``rst_n`` and the inverse of ``reset`` on its other
+  inputs. Name the gates ``eco1_in_ready`` and ``eco1_out_valid``, and
+  place them beside the port buffers, at the west and east ends of the
+  south edge.
+- Invert ``reset`` beside each gate, with an inverter named
+  ``eco1_reset_inverter_*`` on the nearest branch of ``reset``, so that the
+  inverted signal needs no long wire of its own.
 - Connect ``rst_n`` from its input buffer to both gates, with one repeater
   on a branch where the slew needs it, named ``eco1_rst_n_*``.
 
 =================  =====================================================  ==========
 Figure             Expected                                               Goal
 =================  =====================================================  ==========
-``cells_added``    4: two gates and one repeater on each branch           at most 6
-``nets_rerouted``  7: ``rst_n``, the two nets that the gates split, the   at most 10
-                   two gate outputs and the two repeater outputs
+``cells_added``    6: two gates, an inverter beside each and one          at most 8
+                   repeater on each ``rst_n`` branch
+``nets_rerouted``  10: ``rst_n``, ``reset``, the two nets that the gates  at most 13
+                   split, the two inverter outputs, the two gate outputs
+                   and the two repeater outputs
 =================  =====================================================  ==========
 
 The netlist that the ECO database is proved against is
-``build/eco1/synth.v``. It has 74,098 cells, against 74,041 for the frozen
+``build/eco1/synth.v``. It has 73,856 cells, against 74,041 for the frozen
 RTL with the same tools, because ABC maps the whole flat design again, so
 the equivalence check ties the ECO database to it by function and not by
 structure.
+
+Views and the gates as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views of release 1.1 have no arc from ``rst_n`` to either port, so the
+physical ECO writes the views again from ``build/eco1/final.odb`` into
+``build/eco1/views`` with ``flow/views/*.tcl``, and reads them back with
+``scripts/check_views.tcl`` as ``make check-views`` does, with
+``OUT=build/eco1`` and ``VIEWS=build/eco1/views``. Do not run ``make
+views`` with ``OUT=build/eco1``, because its rules would rebuild that
+database from ``build/eco1/synth.v`` through the whole flow. The view
+scripts and the check read ``constraints/func.sdc`` from the folder that
+they run in, so the ECO runs them with the patched copy's constraints in
+that place. The SS model must have both arcs from ``rst_n``, each within
+596 ps at 10 fF. ``check_views.tcl`` counts any input-to-output arc as a
+fault, so the ECO patches its copy of the script to expect exactly these
+two arcs, and that copy must fail once on the views of release 1.1.
+
+Because the equivalence check compares by function only, the structure
+check of ``make eco-timing`` runs again on the netlist written with the
+views from the ECO's final database, where each port has the inserted gate
+and not the synthesized cells: ``make eco-timing
+ECO_TIMING_NETLIST=build/eco1/views/fse_encoder.v``. It must show ``rst_n``
+on one input of ``eco1_in_ready`` and of ``eco1_out_valid``, through
+``eco1_rst_n_*`` where a repeater was inserted. ``make`` stops if that
+netlist does not exist.
 
 Checks of the ECO
 ~~~~~~~~~~~~~~~~~
@@ -534,30 +625,41 @@ The targets below run on the patched copy. The four-state bench of the
 copy (``eco/eco1_xcheck.patch``) judges both handshakes from the first edge
 and the other control outputs from the fourth, as before. The two checks
 written for the ECO each have a demonstration, which must fail on a broken
-input. ``make eco1`` runs every target but ``eco-function``:
+input. ``make eco1`` runs the first six targets, and ``eco-reset`` runs
+with ``ECO_TB_RTL_DIR=build/eco1/src/rtl``, which points it at the copy:
 
-====================================  ==========================================================  ========================================
-Target                                Shows                                                       Result
-====================================  ==========================================================  ========================================
-``eco-synth``                         the copy synthesizes with ``flow/synth.tcl``                74,098 cells
-``eco-timing``                        one gate per port, within the bound in every file           110.5 ps, 485.5 ps slack
-``eco-timing-demo``                   the frozen netlist, and a gate that takes ``rst_n`` twice   both fail
-``eco-xcheck``                        both handshakes known from the first edge, RTL and netlist  20 of 20
-``eco-xcheck-demo``                   the same bench on the frozen RTL                            both handshakes unknown at 3 of 16 edges
-``eco-smoke``                         one short block through the top level                       2 of 2 beats
-``eco-function``                      the released bench, coverage and mutants                    10 of 12 bench runs
-``eco-function ECO_SKIP=test=reset``  the same without the two reset runs                         bench, coverage and mutants pass
-====================================  ==========================================================  ========================================
+==========================================  ==========================================================  ========================================
+Target                                      Shows                                                       Result
+==========================================  ==========================================================  ========================================
+``eco-synth``                               the copy synthesizes with ``flow/synth.tcl``                73,856 cells
+``eco-timing``                              one gate input per port for ``rst_n``, within the bound in  least slack 376.3 ps
+                                            every file
+``eco-timing-demo``                         the frozen netlist, and a gate that takes ``rst_n`` twice   both fail
+``eco-xcheck``                              both handshakes known from the first edge, RTL and netlist  20 of 20
+``eco-xcheck-demo``                         the same bench on the frozen RTL                            both handshakes unknown at 3 of 16 edges
+``eco-smoke``                               one short block through the top level                       2 of 2 beats
+``eco-reset``                               power-up from random flops, and resets in mid-traffic       20 and 16 runs pass
+``eco-review``                              pulses, glitches, ``scan_mode``, power-up with ``rst_n``    14 of 18 runs, see below
+                                            high, a stalled output
+``eco-review-timing``                       hold on both port paths from ``rst_n``, every mode at SS    checked in every mode
+                                            and FF
+``eco-function``                            the released bench, coverage and mutants                    10 of 12 bench runs
+``eco-function ECO_SKIP=test=reset``        the same without the two reset runs                         bench, coverage and mutants pass
+==========================================  ==========================================================  ========================================
+
+Of the review bench's runs, ``pulse-2`` to ``pulse-15``, the falls 5 ps
+either side of an edge, the ``scan_mode`` runs, power-up with ``rst_n``
+high and the stalled output pass. ``pulse-1`` and ``glitch`` leave 6 of 97
+cuts with a packet that ends but is wrong, ``glitch-skew`` 48 of 97 and
+``glitch-skew-input`` 40 of 40. The interface forbids these pulses, and
+the ECO does not make them safe.
 
 The two reset runs of the released bench fail on the patched copy with
 ``BENCH FAIL out_valid dropped without a transfer``, at the fall of
 ``rst_n``. The bench holds release 1.1's rule that an offered beat is
 withdrawn only when the output logic enters reset, so this is the change
-itself. Without those runs the mutants give 28 of 30 and 19 of 20, with
-the release's survivors 20, 29 and 91. Bench runs for the reset of release
-1.1-eco1 (power-up from random flops with ``rst_n`` low, and a reset in
-mid-traffic with the output stalled) are written from :doc:`interface`,
-section Reset, and are not part of this change.
+itself. Without those runs the mutants give 28 of 30 and 19 of 20, with the
+release's survivors 20, 29 and 91.
 
 The sign-off configuration has been read by ``signoff validate`` only.
 There is no ECO database yet, so it has not been run.

@@ -39,7 +39,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["in_ready", "out_valid"]
 modes = ["func"]
-reason = "outside pin, asynchronous to clk, that closes in_ready and out_valid through one gate each (eco1_in_ready, eco1_out_valid) and reaches no register there. The path is bounded to 596 ps from pin to pin, and a beat that the units take or send after the fall is discarded by the reset, which reaches every unit within 4 cycles"
+reason = "outside pin, asynchronous to clk, that closes in_ready and out_valid through one gate each (eco1_in_ready, eco1_out_valid) and reaches no register there. The other gate inputs are the units' handshakes and the inverted synchronizer output, all from registers on clk. The path is bounded to 596 ps from pin to pin, and a beat that the units take or send after the fall is discarded by the reset, which reaches every unit within 4 cycles"
 
 [[crossing]]
 scheme = "reset"
@@ -65,14 +65,14 @@ reason = "bits 61:58 of a sequence packet are reserved and ignored, as the inter
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["eco1_*"]
-reason = "eco1_in_ready and eco1_out_valid gate the two stream handshakes with rst_n, and eco1_rst_n_* repeat rst_n on its way to them. They are new, placed in free sites beside the port buffers"
+reason = "eco1_in_ready and eco1_out_valid gate the two stream handshakes with rst_n and the inverted synchronizer output, eco1_reset_inverter_* invert that output beside them, and eco1_rst_n_* repeat rst_n on its way to them. They are new, placed in free sites beside the port buffers"
 
-# The ECO's size: two gates and a repeater on each rst_n branch
+# The ECO's size: two gates, an inverter of reset beside each and a repeater on each rst_n branch
 [[goal]]
 figure = "cells_added"
-max = 6
+max = 8
 
-# rst_n, the two nets that the gates split, the two gate outputs and the repeater outputs
+# rst_n, reset, the two nets that the gates split, the inverter, gate and repeater outputs
 [[goal]]
 figure = "nets_rerouted"
-max = 10
+max = 13
