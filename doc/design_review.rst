@@ -297,7 +297,6 @@ Target                     Runs
                            with ``rst_n`` high and the output stalled across reset and release
 ``eco-review-frozen``      the pulse and glitch runs on release 1.1, which must keep every
                            packet whole, and two runs that must fail its closed-port check
-``eco-review-option``      every run on the patched copy with ``eco/review/reset_gate.patch``
 ``eco-review-timing``      the hold check and pin-to-pin delay of both port paths from ``rst_n``
                            in every mode at SS and FF, on the patched copy's netlist
 =========================  ======================================================================
@@ -325,8 +324,11 @@ sign-off tool's rules need, but whether an output port can be named in
 ``to`` and whether the ``reset`` scheme accepts the two gates can only be
 seen on the ECO's database, which does not exist yet.
 
-A fix marked applied is in the documents. A fix marked proposed is not in
-``eco/eco1.patch`` or ``eco/eco.mk`` yet.
+The review read the patch with two-input gates, so the figures above are
+those of that patch. Each item below names the commits that fixed it and
+the rerun that covers it, or the reason it was accepted. The proposed gate
+with the synchronizer's output is now part of ``eco/eco1.patch``, so ``make
+eco-review`` runs it and its separate target is gone.
 
 .. list-table::
    :header-rows: 1
@@ -350,16 +352,19 @@ A fix marked applied is in the documents. A fix marked proposed is not in
        interface's remedy, a later reset of the block and both neighbours,
        cannot recall a packet that the frame writer has already taken.
      - major
-     - Applied: :doc:`interface` (section Reset), :doc:`integration`
-       (section After power-up) and the specification say what such a
-       pulse does, and require ``rst_n`` to be free of pulses shorter than
-       16 cycles, glitches included. Proposed: ``eco/review/reset_gate.patch``
-       ANDs both gates with the synchronizer's output as well, which holds
-       the ports closed from the edge after the first one that samples the
-       pulse. The 2-cycle runs then pass, and the 1-cycle runs go wrong in 6
-       of 97 cuts.
-     - ``make eco-review`` (``pulse-1``, ``pulse-2``, ``glitch``), ``make
-       eco-review-frozen``, ``make eco-review-option``
+     - Fixed in commit 8c3b3f4. ``eco/eco1.patch`` ANDs both gates with
+       ``~reset`` as well, which holds the ports closed from the edge after
+       the first one that samples the pulse. The specification (commit
+       b4cfe31, section ECO 1, Beats at the ports) shows that a pulse of 3
+       cycles or more is safe with a metastable first stage, and 2 cycles
+       without one. :doc:`interface` (commit 58c5b5b) gives 3 cycles and
+       still requires ``rst_n`` to be free of shorter pulses, which the
+       gate cannot make safe.
+     - ``make eco-review``: ``pulse-2: PASS`` with ``97 cuts run, 97 with a
+       unit reset, 0 with a packet that ended but is not the model's``.
+       ``pulse-1`` and ``glitch`` still fail with ``6 with a packet that
+       ended but is not the model's``. ``make eco1``, ``make eco-reset``
+       and ``make eco-function ECO_SKIP=test=reset`` pass.
    * - DR-29
      - A glitch that the synchronizer does not sample. The constraints bound
        the two branches of ``rst_n`` only from above (691 ps to
@@ -370,14 +375,18 @@ A fix marked applied is in the documents. A fix marked proposed is not in
        the input all 40 cuts take a beat twice, for example a section of
        24 beats where the model has 23 (``cut 24``), and the block goes on
        with the wrong block. Release 1.1 ignores the glitch in all 137 cuts.
-     - major
-     - No RTL change removes this while ``rst_n`` closes the ports without a
-       clock edge, which the ECO needs at power-up. Applied: the documents
-       require ``rst_n`` from a register or from a reset controller whose
-       output cannot glitch. Proposed: the engine's reset tree is checked
-       for a gate after its last register.
-     - ``make eco-review`` (``glitch-skew``, ``glitch-skew-input``), ``make
-       eco-review-frozen``
+     - major, no change
+     - Accepted. No RTL change removes this while ``rst_n`` closes the ports
+       without a clock edge, which the ECO needs at power-up, and the gate
+       of DR-28 does not help, because the synchronizer never samples the
+       glitch. :doc:`interface`, section Reset, states once that ``rst_n``
+       must be free of glitches and short pulses, driven from a register or
+       from a reset controller whose output cannot glitch (commit 58c5b5b),
+       and the integration notes point to it. Checking the engine's reset
+       tree for a gate after its last register is left to the engine.
+     - ``make eco-review``: ``glitch-skew`` still leaves ``48 with a packet
+       that ended but is not the model's`` of 97 cuts and
+       ``glitch-skew-input`` 40 of 40, as before the gate
    * - DR-30
      - A reset of the block alone in mid-traffic. The ports now fall at any
        point of the cycle, and ``func`` sets no minimum on the path, so a
@@ -392,15 +401,18 @@ A fix marked applied is in the documents. A fix marked proposed is not in
        branch (about 250 um, 40 fF and 5.6 kohm) add wire delay of the same
        order. Release 1.1's ports moved only on clock edges.
      - major
-     - Proposed: for a reset of the block alone, :doc:`interface` asks that
-       ``in_valid`` and ``out_ready`` be held low at every edge from the one
-       before ``rst_n`` falls to the fourth after it, so that no transfer
-       depends on a falling port. This replaces the sentence in
-       :doc:`integration` that the neighbours need not hold them low. The
-       alternative is a bound of 176 ps from pin to pin in ``func.sdc`` and
-       ``flow.sdc`` with ``rst_n`` driven from a register on ``clk``.
-     - ``make eco-review-timing`` (pin-to-pin delay and its margin), the
-       argument in the failing case
+     - Fixed in commit 58c5b5b with the proposed rule. For a reset of the
+       block alone, :doc:`interface` requires ``in_valid`` and
+       ``out_ready`` low at every edge from the last one before ``rst_n``
+       falls to the fourth after it, and :doc:`integration` says that only
+       power-up needs no such window. The specification follows in commit
+       b4cfe31. The bound of 176 ps was not taken, because it would need
+       ``rst_n`` from a register on ``clk``, and the path already takes
+       110.5 ps without wires in ``func`` and 219.7 ps through the bypass
+       in ``flow``, before a routed branch of about 250 um.
+     - ``make eco-review-timing``: ``reset-paths: as constrained in_ready:
+       219.7 ps pin to pin, -43.7 ps inside the 176 ps left by a
+       synchronous rst_n`` in ``flow`` at SS
    * - DR-31
      - In ``func`` the waiver ``set_false_path -hold -from [get_ports
        rst_n]``, whose comment says that ``rst_n`` enters only the
@@ -411,12 +423,15 @@ A fix marked applied is in the documents. A fix marked proposed is not in
        FF on the synthesized netlist, as they do in ``scan_shift`` and
        ``flow``.
      - minor
-     - Proposed: in the patch's ``func.sdc``, replace the waiver with
-       ``set_false_path -hold -from [get_ports rst_n] -to [all_registers
-       -data_pins]``, say in its comment that the port paths keep their
-       hold check, and mark the hold of ``func.sdc`` as checked in the
-       specification's table.
-     - ``make eco-review-timing``, which fails in ``func`` until then
+     - Fixed in commit e39b6c1 as proposed. The patch's ``func.sdc`` waives
+       hold from ``rst_n`` to register data pins only, and its comment says
+       that the port paths keep their hold check. The specification's table
+       marks the hold of ``func.sdc`` as checked (commit b4cfe31).
+     - ``make eco-review-timing`` in ``func`` at SS: ``reset-paths: as
+       constrained in_ready: 110.5 ps pin to pin, 65.5 ps inside the 176 ps
+       left by a synchronous rst_n, hold slack 62.7 ps``, and 50.8 ps for
+       ``out_valid``. At FF 26.1 and 22.9 ps. Every one of the six runs
+       ends with ``every port path from rst_n has its hold check``.
    * - DR-32
      - :doc:`interface` and :doc:`integration` said that no input reaches an
        output in the same cycle, and the views of release 1.1 have no arc
@@ -424,12 +439,15 @@ A fix marked applied is in the documents. A fix marked proposed is not in
        new views, so the engine would time its neighbours without the new
        path.
      - minor
-     - Applied: both documents name ``rst_n`` as the exception, and the
-       integration notes say to time the path with views written from the
-       ECO's database. Proposed: the plan runs ``make views`` and ``make
-       check-views`` on the ECO's database and checks that the SS model has
-       both arcs within 596 ps.
-     - review of the text
+     - Fixed in the plan, commit b4cfe31. Both documents name ``rst_n`` as
+       the exception. The physical ECO writes the views again from
+       ``build/eco1/final.odb`` with the patched constraints and reads them
+       back as ``make check-views`` does, and the SS model must have both
+       arcs within 596 ps. ``make views`` is not used there, because with
+       ``OUT=build/eco1`` it would rebuild the database through the whole
+       flow. ``scripts/check_views.tcl`` counts any input-to-output arc as a
+       fault, so the ECO's copy of it must expect the two arcs.
+     - none until the ECO database exists
    * - DR-33
      - ``make eco-timing`` checks that ``rst_n`` enters one input of one
        cell on ``build/eco1/synth.v``, where each port is an ``AND3x1``. The
@@ -437,7 +455,14 @@ A fix marked applied is in the documents. A fix marked proposed is not in
        instead, and nothing checks on that database that ``rst_n`` enters a
        single input. The equivalence check ties the two by function only.
      - minor
-     - Proposed: a target beside ``eco-timing`` runs ``eco/timing.tcl`` on
-       a netlist written from ``build/eco1/final.odb`` in all three modes,
-       and ``make eco1`` runs it once the database exists.
-     - none yet
+     - Fixed in commit 040ae40. ``ECO_TIMING_NETLIST`` points ``make
+       eco-timing`` at another netlist in all three modes, and the plan
+       (commit b4cfe31) runs it on ``build/eco1/views/fse_encoder.v``,
+       written from the ECO's final database. ``eco/timing.tcl`` now traces
+       ``rst_n`` with ``scan_mode`` low (commit 8c3b3f4), because the
+       bypass reaches the new gates a second time in test modes.
+     - ``make eco-timing ECO_TIMING_NETLIST=build/eco1/views/fse_encoder.v``
+       stops with ``No rule to make target`` until the database exists.
+       ``make eco-timing-demo`` still fails on a gate that takes ``rst_n``
+       twice: ``FAIL in_ready: rst_n enters 1 of the cells _136211_
+       (AND3x1_ASAP7_75t_R) on more than one input``
