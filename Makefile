@@ -104,3 +104,6 @@ check-floorplan: $(OUT)/place.odb
 include tests/tests.mk
 include flow/back_end.mk
 include flow/checks.mk
+include eco/eco.mk
+include eco/tests.mk
+include eco/review.mk

@@ -78,8 +78,10 @@ Timing at the boundary
 ----------------------
 
 Every stream port is registered inside the block, and no input reaches an
-output in the same cycle. The block was timed with these assumptions
-(``constraints/func.sdc`` and ``constraints/scan_shift.sdc``):
+output in the same cycle, except ``rst_n`` in release 1.1-eco1, which
+reaches ``in_ready`` and ``out_valid`` through one gate each. The block was
+timed with these assumptions (``constraints/func.sdc`` and
+``constraints/scan_shift.sdc``):
 
 ========================  ================================================================================
 Item                      Value
@@ -111,7 +113,11 @@ models.
 the block samples it as data in two flops. The constraints give it the same
 420 ps input delay as the other inputs, bound its wire inside the block to
 one period and check no hold in ``func``. In ``scan_shift`` it is timed like
-any other test input.
+any other test input. In release 1.1-eco1 its path to ``in_ready`` and
+``out_valid`` is bounded to 596 ps from pin to pin in every mode, and keeps
+its hold check in ``func`` too. The views
+of release 1.1 have no arc from ``rst_n`` to either port, so time that path
+with views written from the ECO's own database.
 
 The clock tree of run 12, at sign-off:
 
@@ -166,11 +172,13 @@ After power-up
 
 The synchronizer and the unit reset registers power up at random, like
 every other flop. Until the third rising edge of ``clk`` with ``rst_n`` low,
-a unit whose reset register powered up low runs on its random state, and
-``in_ready``, ``out_valid``, ``out_bytes`` and ``out_last`` can be high or
-low in any cycle, with any value on ``out_data``. From that edge on, every
-control output is known (``make xcheck``, on the RTL and on run 11's
-synthesized netlist). To stay clear of this window:
+a unit whose reset register powered up low runs on its random state.
+
+In release 1.1, ``in_ready``, ``out_valid``, ``out_bytes`` and ``out_last``
+can be high or low in any cycle until that edge, with any value on
+``out_data``. From that edge on, every control output is known (``make
+xcheck``, on the RTL and on run 11's synthesized netlist). To stay clear of
+this window:
 
 - Hold ``rst_n`` low from power-up, and run ``clk`` for at least 16 cycles
   before you release it.
@@ -183,11 +191,47 @@ synthesized netlist). To stay clear of this window:
 The simplest way is to hold both neighbours in reset with the block and to
 start the match finder on the first cycle of ``in_ready`` after release.
 
-If you simulate the block's RTL from a random initial state, note that the
-framer's handshake assertions can fire in those first cycles, because their
-guard is the unit reset register, which is still random. Start the
-simulation from a zero state, as the block's bench does, or turn the
-assertions on after the third edge of reset.
+In release 1.1-eco1, ``rst_n`` closes ``in_ready`` and ``out_valid``
+itself, within 596 ps at the pins, so both handshakes are low from the
+moment ``rst_n`` is low, whatever the flops hold. ``make eco-xcheck``
+checks this from the first edge on the patched RTL and its synthesized
+netlist. ``out_bytes``, ``out_last`` and ``out_data`` still follow the
+random state until the third edge, but they mean nothing while
+``out_valid`` is low. No beat is taken or offered while ``rst_n`` is low,
+so at power-up the neighbours need not hold ``in_valid`` or ``out_ready``
+low:
+
+- Hold ``rst_n`` low from power-up, and run ``clk`` for at least 16 cycles
+  before you release it, as in release 1.1. If ``rst_n`` is high at
+  power-up, both ports follow the random state until it falls, and a beat
+  that crosses them before then is part of no block or packet.
+- Count a beat only at an edge at which valid and ready are both high.
+  The neighbours' registers see both ports low at every edge that comes at
+  least one period after ``rst_n`` falls at the block's pin, because the
+  596 ps leave the 480 ps outside budget and the 35 ps of uncertainty
+  within 1.111 ns.
+- Start the match finder on the first cycle of ``in_ready`` after release,
+  as in release 1.1.
+- Drive ``rst_n`` as :doc:`interface`, section Reset, requires. In release
+  1.1-eco1 a short pulse or a glitch can leave a packet that ends normally
+  with a beat missing, or a beat taken twice, without any reset.
+
+A reset of the block alone in mid-traffic closes both ports in the same
+way, at the fall of ``rst_n`` rather than at the third edge of the table
+above. The ports then fall at any point of the cycle, so the match finder
+and the frame writer must not transfer across the fall. Have the reset
+controller stop both of them, ``in_valid`` and ``out_ready`` low, before it
+lowers ``rst_n``, and keep them stopped for the edges that
+:doc:`interface`, section Reset, names. Release 1.1 needed no such window,
+because its ports moved only on clock edges. The same section gives what
+happens to a beat that the ports no longer show and to a pulse shorter than
+16 cycles.
+
+In both releases, if you simulate the block's RTL from a random initial
+state, note that the framer's handshake assertions can fire in those first
+cycles, because their guard is the unit reset register, which is still
+random. Start the simulation from a zero state, as the block's bench does,
+or turn the assertions on after the third edge of reset.
 
 Scan mode
 ~~~~~~~~~

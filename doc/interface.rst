@@ -5,7 +5,9 @@ The block has one clock, one reset, an input stream, an output stream and
 the test pins. Every stream transfer happens on a rising edge of ``clk`` at
 which both ``valid`` and ``ready`` are high. Both streams are registered at
 the block's edge, so no input reaches an output or the other stream's
-handshake in the same cycle.
+handshake in the same cycle. In release 1.1-eco1 the exception is
+``rst_n``, which closes ``in_ready`` and ``out_valid`` through a gate
+without a clock edge (section Reset).
 
 Ports
 -----
@@ -265,27 +267,103 @@ Reset
 -----
 
 ``rst_n`` may be asserted at any time and must be held low for at least 16
-cycles with ``clk`` running. Both its assertion and its release are
+cycles with ``clk`` running. It must be free of glitches and of shorter low
+pulses at the pin, so drive it from a register or from a reset controller
+whose output cannot glitch. Both its assertion and its release are
 synchronized by two flops, and then registered once more in each unit, so
-every unit enters and leaves reset on a clock edge, three cycles after
-``rst_n`` is sampled.
+every unit enters and leaves reset on a clock edge, the third rising edge of
+``clk`` that samples the new level of ``rst_n``. A first synchronizer stage
+that goes metastable can add one edge, and every edge count below then moves
+with it.
 
-- ``in_ready`` falls in the first cycle in which the input logic is in
-  reset. A beat that was accepted before then belongs to the discarded
-  state: its block never leaves.
-- ``out_valid`` falls in the first cycle in which the output logic is in
-  reset. A packet in flight is cut without ``out_last``. The frame writer
-  must drop a packet whose ``out_last`` it has not seen when a header beat
+These rules hold in release 1.1 and in release 1.1-eco1:
+
+- Every register, the configuration and the block numbers return to their
+  reset values. The memories keep their contents, and nothing reads an
+  entry that the current block has not written.
+- A beat that was accepted before the input logic entered reset belongs to
+  the discarded state: its block never leaves.
+- A packet in flight is cut without ``out_last``. The frame writer must drop
+  a packet whose ``out_last`` it has not seen when a header beat
   (``out_bytes`` = 0) arrives.
 - The match finder is not told of the reset. If it goes on with a block
   that was cut, that block's remaining beats arrive without the
   block-start flag, and the block closes with error 6 and sends only its
   status packet.
-- Both ports stay closed until the logic behind them has left reset. The
-  first beat after that may be offered in the first cycle in which
-  ``in_ready`` is high.
-- Every register, the configuration and the block numbers return to their
-  reset values. The memories keep their contents, and nothing reads an
-  entry that the current block has not written.
+- Both ports stay closed until the logic behind them has left reset.
+  ``in_ready`` rises after the fourth edge that samples ``rst_n`` high, so
+  the first beat after reset can be taken at the fifth. It may be offered
+  in the first cycle in which ``in_ready`` is high.
+- ``out_bytes`` is 0 and ``out_last`` is low from the third edge that
+  samples ``rst_n`` low until the output logic leaves reset. ``out_data``
+  is not cleared, so read it only with ``out_valid``.
 
-In ``scan_mode`` the synchronizer is bypassed and ``rst_n`` acts directly.
+The two releases differ in when the handshakes close:
+
+=====================================  =================================  =====================================
+Case                                   Release 1.1                        Release 1.1-eco1
+=====================================  =================================  =====================================
+``rst_n`` falls                        ``in_ready`` and ``out_valid``     ``in_ready`` and ``out_valid`` fall
+                                       fall at the third edge that        within 596 ps at the pins, with no
+                                       samples ``rst_n`` low              clock edge
+power-up with ``rst_n`` low, before    ``in_ready`` and ``out_valid``     ``in_ready`` and ``out_valid`` low
+the third edge                         take any value
+``out_valid`` falls with no transfer   only when the output logic enters  only when ``rst_n`` falls
+                                       reset
+=====================================  =================================  =====================================
+
+In release 1.1-eco1, ``in_ready`` and ``out_valid`` are low whenever
+``rst_n`` is low, from power-up on and whatever the registers hold. In an
+RTL or gate simulation without delays they fall in the same time step as
+``rst_n``. They are closed by ``rst_n`` itself, ahead of the synchronizer,
+and held closed by the synchronizer's output from the second edge that
+samples ``rst_n`` low, while the units keep running on their own handshakes
+until they enter reset. A beat is transferred only at an edge at which valid and ready are
+both high at the ports, so:
+
+- An input beat offered while ``in_ready`` is low is not taken. The input
+  logic may still have read it, but it is part of the state that the reset
+  discards.
+- An output beat that ``out_valid`` no longer shows is not delivered, and
+  the frame writer must not count it. The output logic may have moved on
+  from it, but its packet is cut, as above. Under back-pressure the
+  offered beat is withdrawn when ``rst_n`` falls.
+
+The ports fall at any point of the cycle, and a neighbour register that
+samples a port as it falls can go metastable. For a reset of the block
+alone, while its neighbours keep running, hold ``in_valid`` and
+``out_ready`` low at every rising edge of ``clk`` from the last one before
+``rst_n`` falls to the fourth one after it. No transfer then depends on the
+level that a neighbour sees, and by the fourth edge both ports are held
+low from registers, timed like every other output. When the
+neighbours are reset with the block, their own reset discards what they
+sampled.
+
+A low pulse of ``rst_n`` shorter than 16 cycles is outside this interface.
+In release 1.1-eco1, a pulse of at least 3 cycles still resets every unit
+and keeps both ports closed from its start until the logic behind them has
+left reset. A shorter pulse is not safe, because the units go on taking and
+sending beats on their own handshakes while the ports are closed:
+
+- A pulse shorter than 3 cycles can end before the synchronizer holds the
+  ports closed, and the ports then reopen until the next edge on state
+  that is about to be discarded. In a simulation without delays this
+  happens for a pulse of 1 cycle, and a pulse of 2 cycles can do the same
+  when the first synchronizer stage goes metastable. An output beat sent
+  while ``out_valid`` was low is lost, and its packet can still end with
+  ``out_last`` at the reopened port, short of that beat or ending with the
+  tail of the next packet.
+- A pulse shorter than one cycle may not be sampled by the synchronizer at
+  all, while a neighbour still samples a closed port, because the two
+  branches of ``rst_n`` inside the block have different delays. The units
+  then never enter reset, and an output beat lost or an input beat taken
+  twice stays in the stream.
+
+No later reset repairs a packet that the frame writer has already taken as
+complete. In release 1.1 a shorter pulse either resets the units or has no
+effect.
+
+In ``scan_mode`` the synchronizer is bypassed and ``rst_n`` acts directly,
+so every unit enters and leaves reset at the first edge that samples the
+new level. In release 1.1-eco1 the handshakes follow ``rst_n`` in this
+mode too.
