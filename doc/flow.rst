@@ -391,8 +391,9 @@ difference between the extraction and the fitted estimate into the clock
 part (the capture clock less the launch clock, which move together) and
 the data part, so that you can see which part to fit.
 
-The values in use were fitted to run 11, on 77,958 nets and 597,873 um of
-global route, and run 12 used them:
+The net-by-net values below were fitted to run 11, on 77,958 nets and
+597,873 um of global route, and run 12 used them. Run 14 uses the path fit
+described further down:
 
 =====  =====  ======================  ======================
 Layer  Share  Run 10's fit            Run 11's fit
@@ -440,21 +441,46 @@ run 11's fit, run 12 (as used)     +44.5 ps  385                +1.1%
 path fit from run 12, run 12       -32.0 ps  37                 0.0%
 run 11's fit, run 11               +44.1 ps  287                +1.2%
 path fit from run 12, run 11       -51.8 ps  163                0.0%
+path fit from run 12, run 14       -30.8 ps  27                 +0.1%
 =================================  ========  =================  ===========
 
 On run 12 the mean difference fell from +23.1 to +0.2 ps. Run 11's
 database was not used for the path fit, so its row shows how the fit
-carries to another placement of the block.
+carries to another placement of the block. Run 14 used the fit from
+placement on, and its row is the check on the run's own routes.
 
 The path fit moves the values far from a wire's physical R and C (M2's
 capacitance -40%, M3's resistance +77%), because it also absorbs the
 difference between the global routes and the detailed routes on each
-layer. It is not in the flow yet. Run 13 used it from the floorplan on and
-stopped at the placement's drop check (section Drop check), since
-``set_layer_rc`` also sets the layer resistance that the drop analysis
-reads. The 37 endpoints that it leaves over 15 ps on run 12 differ from
-their extraction by up to 32 ps in both directions, which no per-layer
-value can follow.
+layer. Run 14 is the first routed run that used it (global route from
+placement on, with a margin of 10 ps). ``make rc-routed`` splits the
+difference that is left on such a run. ``scripts/rc_routed.tcl`` times the
+500 worst endpoints of the routed database on the global-route estimate at
+the fitted values, and again on the detailed routes' own wires extracted
+with the kit's rules scaled layer by layer by the fit's change from the
+net-by-net fit (M2 to M7, coupling, fringe and resistance). The net-by-net
+fit matched the extraction on this block, so the scaled rules give the
+detailed routes the fitted values, with the rules' dependence on the
+neighbours kept. On run 14's routed database, before its ECO:
+
+=============================================  =========  ========  =================
+Timing of the same 500 endpoints               Mean       Largest   Over 15 ps of 500
+=============================================  =========  ========  =================
+global-route estimate, fitted values           -1.0 ps    -30.8 ps  27
+detailed routes, fitted values                 -27.4 ps   -49.9 ps  398
+detailed routes, extraction (reference)        0          0         0
+=============================================  =========  ========  =================
+
+Both extractions give the block the same wire capacitance (84.1 and 84.3
+pF). The fitted values on the detailed wires read the paths 27.4 ps slow,
+and the global routes at the same values read them 26.4 ps faster than
+that. The per-layer values therefore carry a mean difference between the
+global and the detailed routes of about 26 ps, mostly through the raised
+resistance of M2 to M5, and they are right only for the global routes.
+What they cannot carry is the spread about that mean on single paths, up
+to 31 ps either way on 27 endpoints, and that is what the stage margins
+must carry. On run 14 the worst slack moved only 1.9 ps from global to
+detailed route.
 
 To fit a new block:
 

@@ -93,7 +93,7 @@ $(OUT)/reports/ir.txt: $(OUT)/reports/ir.hash
 	$(call back_end_run,flow/ir.tcl,,ir)
 
 # Analyses of the back end
-.PHONY: rc-fit rc-fit-paths rc-split check-rc-fit check-margins slvt-share power-sources drop-demo
+.PHONY: rc-fit rc-fit-paths rc-split check-rc-fit check-margins slvt-share power-sources drop-demo rc-routed
 
 # Bump feed points for sign-off's drop analysis, which the power-grid stage writes from its grid
 power-sources:
@@ -167,3 +167,7 @@ drop-demo: $(OUT)/place.odb
 	  grep -q "^drop: $$stage worst .* over the 1.00% limit" $(DROP_DEMO)/$$stage.log; \
 	  echo "drop-demo: $$stage failed at a 1% limit, as it must"; \
 	done
+
+# The 500 worst endpoints timed with the fitted per-layer values on the global routes and on the detailed routes
+rc-routed: $(OUT)/route.odb
+	$(call back_end_run,scripts/rc_routed.tcl,,rc_routed)
