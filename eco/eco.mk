@@ -9,7 +9,7 @@ ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 ECO_MODES := func scan_shift flow
 STA ?= sta -no_init -exit
 
-.PHONY: eco1 eco-src eco-synth eco-timing eco-timing-demo eco-xcheck eco-xcheck-demo eco-function eco-smoke
+.PHONY: eco1 eco-src eco-synth eco-timing eco-timing-demo eco-xcheck eco-xcheck-demo eco-function eco-smoke eco1-layout
 
 # Everything that runs on the patched copy, the demonstrations included. The function target is left to its own
 # call, because the released bench's reset runs fail on the patched copy.
@@ -41,7 +41,7 @@ $(ECO_OUT)/synth.v: $(ECO_OUT)/synth.hash
 	OUT=$(ECO_OUT) RTL_FILES="$(ECO_RTL)" $(YOSYS) -q -l $(ECO_OUT)/logs/synth.log -c flow/synth.tcl
 
 # One gate from rst_n to each port, within the bound of every patched constraint file. ECO_TIMING_NETLIST takes
-# the check to a netlist written from the ECO's final database, which make does not build.
+# the check to a netlist written from the ECO's final database, such as $(ECO_FLOW)/final.v from eco1-layout.
 ECO_TIMING_NETLIST ?= $(ECO_OUT)/synth.v
 eco-timing: $(ECO_TIMING_NETLIST)
 	@mkdir -p $(ECO_OUT)/logs
@@ -94,3 +94,23 @@ ECO_SKIP ?=
 eco-function: $(ECO_SRC)/patched
 	python3 eco/design_config.py --source $(ECO_SRC) --out $(ECO_OUT)/function --config $(addprefix --skip ,$(ECO_SKIP))
 	$(MAKE) function SIGNOFF_CONFIG=$(ECO_OUT)/function/function.toml SIGNOFF_CORES=3
+
+# Layout of the ECO on the released routed database, into a folder of its own. ECO_START names that database, which
+# make rebuilds through the frozen flow when it is build/flow/final.odb.
+ECO_START ?= $(OUT)/final.odb
+ECO_FLOW ?= $(ECO_OUT)/flow
+ECO_LAYOUT_INPUTS := eco/eco1_layout.tcl flow/back_end.tcl flow/settings/extract.tcl flow/settings/eco.tcl \
+	flow/settings/finish.tcl scripts/stream_gds.py flow/common.tcl flow/settings/rc.tcl flow/settings/rc_fitted.tcl \
+	$(ECO_SRC)/constraints/flow.sdc $(KIT)/kit.tcl $(ECO_START)
+
+eco1-layout: $(ECO_FLOW)/final.odb
+
+$(ECO_FLOW)/layout.hash: $(ECO_SRC)/patched $(ECO_START) $(KIT)/kit.tcl FORCE
+	@$(STAMP) $@ $(ECO_LAYOUT_INPUTS)
+
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/layout.hash
+	@mkdir -p $(ECO_FLOW)/logs
+	ECO_START=$(ECO_START) OUT=$(ECO_FLOW) SDC=$(ECO_SRC)/constraints/flow.sdc flock $(ECO_FLOW)/back_end.lock \
+	  $(OPENROAD) -threads $(THREADS) eco/eco1_layout.tcl 2>&1 | tee $(ECO_FLOW)/logs/eco1_layout.log
+
+$(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.spef $(ECO_FLOW)/final.v: $(ECO_FLOW)/final.odb
