@@ -9,7 +9,7 @@ ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 ECO_MODES := func scan_shift flow
 STA ?= sta -no_init -exit
 
-.PHONY: eco1 eco-src eco-synth eco-timing eco-timing-demo eco-xcheck eco-xcheck-demo eco-function eco-smoke eco1-layout
+.PHONY: eco1 eco-src eco-synth eco-timing eco-timing-demo eco-xcheck eco-xcheck-demo eco-function eco-smoke eco1-layout eco1-ports-demo
 
 # Everything that runs on the patched copy, the demonstrations included. The function target is left to its own
 # call, because the released bench's reset runs fail on the patched copy.
@@ -99,7 +99,7 @@ eco-function: $(ECO_SRC)/patched
 # make rebuilds through the frozen flow when it is build/flow/final.odb.
 ECO_START ?= $(OUT)/final.odb
 ECO_FLOW ?= $(ECO_OUT)/flow
-ECO_LAYOUT_INPUTS := eco/eco1_layout.tcl flow/back_end.tcl flow/settings/extract.tcl flow/settings/eco.tcl \
+ECO_LAYOUT_INPUTS := eco/eco1_layout.tcl eco/eco1_ports.tcl flow/back_end.tcl flow/settings/extract.tcl flow/settings/eco.tcl \
 	flow/settings/finish.tcl scripts/stream_gds.py flow/common.tcl flow/settings/rc.tcl flow/settings/rc_fitted.tcl \
 	$(ECO_SRC)/constraints/flow.sdc $(KIT)/kit.tcl $(ECO_START)
 
@@ -114,3 +114,15 @@ $(ECO_FLOW)/final.odb: $(ECO_FLOW)/layout.hash
 	  $(OPENROAD) -threads $(THREADS) eco/eco1_layout.tcl 2>&1 | tee $(ECO_FLOW)/logs/eco1_layout.log
 
 $(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.spef $(ECO_FLOW)/final.v: $(ECO_FLOW)/final.odb
+
+# The gated-path check on the released database and its extraction, which have neither gate, must fail
+ECO_PORTS_DEMO := $(ECO_FLOW)/ports_demo
+eco1-ports-demo: $(ECO_SRC)/patched $(ECO_START)
+	@mkdir -p $(ECO_PORTS_DEMO)
+	PORTS_DB=$(ECO_START) PORTS_SPEF=$(basename $(ECO_START)).spef OUT=$(ECO_PORTS_DEMO) \
+	  SDC=$(ECO_SRC)/constraints/flow.sdc $(OPENROAD) -threads $(THREADS) eco/eco1_ports.tcl \
+	  > $(ECO_PORTS_DEMO)/ports.log 2>&1 || true
+	grep -E '^eco1: (PASS|FAIL)|^Error' $(ECO_PORTS_DEMO)/ports.log
+	grep -q '^eco1: FAIL in_ready: no timed path from rst_n' $(ECO_PORTS_DEMO)/ports.log
+	grep -q '^eco1: FAIL out_valid: no timed path from rst_n' $(ECO_PORTS_DEMO)/ports.log
+	@echo "eco1-ports-demo: the gated-path check failed on the released database, as it must"

@@ -13,7 +13,7 @@ set masters(repeater) BUFx4_ASAP7_75t_L
 # Fill taken out around each new cell, in um and rows, and the furthest a new cell may land from its spot in um
 set clear_x 1.5
 set clear_rows 1
-set max_move 10.0
+set max_move 10
 
 # Read the released block with the patched constraints
 set ::clock_tree_built 1
@@ -192,7 +192,7 @@ foreach port {in_ready out_valid} {
   # Repeat rst_n where its branch leaves the trunk, under the input buffer on the gate's row
   set split [list [lindex [$rst_n_source getLocation] 0] [lindex $spot 1]]
   set repeater [new_inst eco1_rst_n_$port $masters(repeater) $split]
-  set repeated_net [odb::dbNet_create $block eco1_rst_n_$port]
+  set repeated_net [odb::dbNet_create $block eco1_rst_n_branch_$port]
   [$repeater findITerm A] connect $rst_n_net
   [$repeater findITerm Y] connect $repeated_net
   [$gate findITerm B] connect $repeated_net
@@ -270,7 +270,7 @@ foreach net $changed {
   }
 }
 puts "eco1: unrouted $unrouted nets, [expr {[llength $changed] - $unrouted}] new ones have no wires yet"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # Route, and route again after destroying the wires of any net whose pin the router finds without an access point
 # The router can stop on such a pin (DRT-1231) on a net that no change touched, as in the ECO stage.
@@ -358,43 +358,10 @@ exec klayout -zz -rd tech_file=$out/klayout.lyt -rd def_file=$out/final.def -rd 
 extract_block $out/final.spef
 report_stage eco1 na $drc
 
-# Report the gated paths at SS
-# The rst_n paths are bounded pin to pin by the patched constraints, and the path from the synchronizer's second
-# flop must stay within 420 ps for the ports to stay closed until the units take the reset.
-set failed 0
-set second [get_cells -quiet {u_reset_sync.stage_second*}]
-if {![llength $second]} {
-  error "eco1: no synchronizer flop u_reset_sync.stage_second"
-}
-foreach port {in_ready out_valid} {
-  foreach {from bound} [list [get_ports rst_n] 596 $second 420] {
-    set path [find_timing_paths -from $from -to [get_ports $port] -path_delay max -scenes SS]
-    if {![llength $path]} {
-      puts "eco1: FAIL $port: no timed path from [get_full_name $from]"
-      incr failed
-      continue
-    }
-    set points [get_property $path points]
-    set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-    set verdict [expr {$delay <= $bound ? "PASS" : "FAIL"}]
-    if {$verdict eq "FAIL"} {
-      incr failed
-    }
-    puts [format "eco1: %s %s from %s: %.1f ps (bound %d ps), slack %.1f ps" $verdict $port \
-      [get_full_name $from] $delay $bound [get_property $path slack]]
-  }
-}
-set report $out/reports/eco1_ports.timing
-set ports [get_ports {in_ready out_valid}]
-tee -file $report -quiet [list report_checks -from [get_ports rst_n] -to $ports -path_delay min_max -group_path_count 2 \
-  -fields {slew cap} -digits 1]
-tee -file $report -append -quiet [list report_checks -from $second -to $ports -path_delay min_max -group_path_count 2 \
-  -fields {slew cap} -digits 1]
+# Check the gated paths
+source eco/eco1_ports.tcl
 
 if {$drc} {
   error "eco1: $drc router markers left, see $markers"
-}
-if {$failed} {
-  error "eco1: $failed gated paths over their bound"
 }
 puts "eco1: done, [llength $added] cells added, [llength $rerouted] nets rerouted, setup [scene_slack SS max] ps, hold [scene_slack FF min] ps at FF"

@@ -2,11 +2,15 @@ include = ["signoff/fse_encoder.limits.toml", "signoff/power_sources.toml"]
 design = "build/eco1/design.json"
 patience = 3
 
-# The ECO's database, from the routed database of release 1.1 and the patched copy in build/eco1
+# Folder of the released routed database that the ECO starts from
+[vars]
+release = "build/flow"
+
+# The ECO's database from make eco1-layout, and the patched copy's netlist
 [files]
 synth = "build/eco1/synth.v"
-odb = "build/eco1/final.odb"
-gds = "build/eco1/final.gds"
+odb = "build/eco1/flow/final.odb"
+gds = "build/eco1/flow/final.gds"
 
 # Modes, with the patched constraints
 [[mode]]
@@ -62,10 +66,10 @@ reason = "bits 61:58 of a sequence packet are reserved and ignored, as the inter
 
 # Released layout, of which only the ECO's own cells may differ
 [frozen]
-start = "build/flow/final.odb"
+start = "$release/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["eco1_*"]
-reason = "eco1_in_ready and eco1_out_valid gate the two stream handshakes with rst_n and the inverted synchronizer output, eco1_reset_inverter_* invert that output beside them, and eco1_rst_n_* repeat rst_n on its way to them. They are new, placed in free sites beside the port buffers"
+reason = "eco1_in_ready and eco1_out_valid gate the two stream handshakes with rst_n and the inverted synchronizer output, and eco1_reset_inverter_in_ready and eco1_reset_inverter_out_valid invert that output beside them, all beside the port buffers. eco1_rst_n_in_ready and eco1_rst_n_out_valid repeat rst_n on the south rows below its input buffer, where the branches to the two gates leave the trunk. The fill around these places was taken out to make room and put back as eco1_fill_*. No other cell moved"
 
 # The ECO's size: two gates, an inverter of reset beside each and a repeater on each rst_n branch
 [[goal]]
