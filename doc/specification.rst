@@ -598,8 +598,11 @@ placement and clock tree:
 - Invert ``reset`` beside each gate, with an inverter named
   ``eco1_reset_inverter_*`` on the nearest branch of ``reset``, so that the
   inverted signal needs no long wire of its own.
-- Connect ``rst_n`` from its input buffer to both gates, with one repeater
-  on a branch where the slew needs it, named ``eco1_rst_n_*``.
+- Connect ``rst_n`` from its input buffer to both gates, with a repeater
+  named ``eco1_rst_n_*`` on each branch. The repeaters are placed on the
+  gates' rows below the input buffer, where the two branches leave the
+  trunk, so that the input buffer drives one trunk down the encoder
+  channel and each repeater one branch along the south edge.
 
 =================  =====================================================  ==========
 Figure             Expected                                               Goal
@@ -617,16 +620,51 @@ RTL with the same tools, because ABC maps the whole flat design again, so
 the equivalence check ties the ECO database to it by function and not by
 structure.
 
+Layout script
+~~~~~~~~~~~~~
+
+``eco/eco1_layout.tcl`` makes these changes in an OpenROAD session of its
+own. Run it with ``make eco1-layout``, which reads the released database
+named by ``ECO_START`` (``build/flow/final.odb`` unless you set it) and the
+patched copy's ``flow.sdc``, and writes ``final.odb``, ``final.def``,
+``final.gds``, ``final.spef`` and the netlist ``final.v`` into
+``build/eco1/flow``. Like a stage of the flow, the target runs again when
+the content of its inputs changes (the script, the flow files that it
+reads, the patched constraints and the released database), and it runs at
+``THREADS`` threads. With the default ``ECO_START``, make rebuilds the
+released database through the frozen flow first.
+
+The script takes out the fill within 1.5 um and one row of each new cell's
+place and legalizes the new cells with every other cell locked, and it
+stops if any cell of the release has moved. It then destroys the wires of
+the nets whose pins changed and routes them incrementally. The detailed
+router keeps the wires of every other net in its first passes. The gaps
+left beside the new cells are filled again as ``eco1_fill_*``, and the
+block is extracted and timed at SS and FF with the patched constraints. The
+script also stops when the router leaves a marker or when a gated path
+misses its bound at SS:
+
+===============================================  ============
+Path                                             Bound at SS
+===============================================  ============
+``rst_n`` to each port, pin to pin               596 ps
+``u_reset_sync.stage_second`` to each port       420 ps
+===============================================  ============
+
+``eco/eco1_ports.tcl`` holds that check, and ``make eco1-ports-demo`` runs
+it alone on the released database and its extraction, which have neither
+gate. The demonstration passes only when the check fails there.
+
 Views and the gates as built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The views of release 1.1 have no arc from ``rst_n`` to either port, so the
-physical ECO writes the views again from ``build/eco1/final.odb`` into
+physical ECO writes the views again from ``build/eco1/flow/final.odb`` into
 ``build/eco1/views`` with ``flow/views/*.tcl``, and reads them back with
 ``scripts/check_views.tcl`` as ``make check-views`` does, with
-``OUT=build/eco1`` and ``VIEWS=build/eco1/views``. Do not run ``make
-views`` with ``OUT=build/eco1``, because its rules would rebuild that
-database from ``build/eco1/synth.v`` through the whole flow. The view
+``OUT=build/eco1/flow`` and ``VIEWS=build/eco1/views``. Do not run ``make
+views`` with ``OUT=build/eco1/flow``, because its rules would rebuild that
+database through the whole flow. The view
 scripts and the check read ``constraints/func.sdc`` from the folder that
 they run in, so the ECO runs them with the patched copy's constraints in
 that place. The SS model must have both arcs from ``rst_n``, each within
@@ -635,13 +673,14 @@ fault, so the ECO patches its copy of the script to expect exactly these
 two arcs, and that copy must fail once on the views of release 1.1.
 
 Because the equivalence check compares by function only, the structure
-check of ``make eco-timing`` runs again on the netlist written with the
-views from the ECO's final database, where each port has the inserted gate
-and not the synthesized cells: ``make eco-timing
-ECO_TIMING_NETLIST=build/eco1/views/fse_encoder.v``. It must show ``rst_n``
-on one input of ``eco1_in_ready`` and of ``eco1_out_valid``, through
-``eco1_rst_n_*`` where a repeater was inserted. ``make`` stops if that
-netlist does not exist.
+check of ``make eco-timing`` runs again on a netlist written from the
+ECO's final database, where each port has the inserted gate and not the
+synthesized cells: ``make eco-timing
+ECO_TIMING_NETLIST=build/eco1/flow/final.v``, which runs ``eco1-layout``
+first when that netlist is missing, or the netlist of the views
+(``build/eco1/views/fse_encoder.v``), which make does not build. It must
+show ``rst_n`` on one input of ``eco1_in_ready`` and of ``eco1_out_valid``,
+through ``eco1_rst_n_*``.
 
 Checks of the ECO
 ~~~~~~~~~~~~~~~~~
