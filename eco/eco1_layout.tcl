@@ -322,6 +322,15 @@ check_placement -verbose
 global_connect
 check_slvt_share eco1
 
+# Check that every pin of the new cells, supplies too, is on a net
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} {
+      error "eco1: [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+    }
+  }
+}
+
 # Write the database, DEF and netlist before extraction, which drops the router's patches
 save_stage final
 write_def $out/final.def
