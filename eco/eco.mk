@@ -9,7 +9,7 @@ ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 ECO_MODES := func scan_shift flow
 STA ?= sta -no_init -exit
 
-.PHONY: eco1 eco-src eco-synth eco-timing eco-timing-demo eco-xcheck eco-xcheck-demo eco-function eco-smoke eco1-layout eco1-ports-demo
+.PHONY: eco1 eco-src eco-synth eco-timing eco-timing-demo eco-xcheck eco-xcheck-demo eco-function eco-smoke
 
 # Everything that runs on the patched copy, the demonstrations included. The function target is left to its own
 # call, because the released bench's reset runs fail on the patched copy.
@@ -99,6 +99,7 @@ eco-function: $(ECO_SRC)/patched
 # make rebuilds through the frozen flow when it is build/flow/final.odb.
 ECO_START ?= $(OUT)/final.odb
 ECO_FLOW ?= $(ECO_OUT)/flow
+.PHONY: eco1-layout eco1-ports-demo
 ECO_LAYOUT_INPUTS := eco/eco1_layout.tcl eco/eco1_ports.tcl flow/back_end.tcl flow/settings/extract.tcl flow/settings/eco.tcl \
 	flow/settings/finish.tcl scripts/stream_gds.py flow/common.tcl flow/settings/rc.tcl flow/settings/rc_fitted.tcl \
 	$(ECO_SRC)/constraints/flow.sdc $(KIT)/kit.tcl $(ECO_START)
