@@ -726,4 +726,6 @@ itself. Without those runs the mutants give 28 of 30 and 19 of 20, with the
 release's survivors 20, 29 and 91.
 
 The sign-off configuration has been read by ``signoff validate`` only.
-There is no ECO database yet, so it has not been run.
+``make eco1-layout`` has not yet been run on the released database, so
+there is no ECO database, and neither the configuration nor the structure
+check on ``build/eco1/flow/final.v`` has been run.
