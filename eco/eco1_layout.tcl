@@ -5,7 +5,7 @@ source flow/common.tcl
 source flow/settings/eco.tcl
 source flow/settings/finish.tcl
 
-# Gates and their helpers, all LVT like the port buffers
+# Cells of the ECO, in LVT for the shortest port paths
 set masters(gate) AND3x1_ASAP7_75t_L
 set masters(inverter) INVx1_ASAP7_75t_L
 set masters(repeater) BUFx4_ASAP7_75t_L
