@@ -598,11 +598,11 @@ placement and clock tree:
 - Invert ``reset`` beside each gate, with an inverter named
   ``eco1_reset_inverter_*`` on the nearest branch of ``reset``, so that the
   inverted signal needs no long wire of its own.
-- Connect ``rst_n`` from its input buffer to both gates, with a repeater
-  named ``eco1_rst_n_*`` on each branch. The repeaters are placed on the
-  gates' rows below the input buffer, where the two branches leave the
-  trunk, so that the input buffer drives one trunk down the encoder
-  channel and each repeater one branch along the south edge.
+- Connect ``rst_n`` from the buffer on its port to both gates, with a
+  repeater named ``eco1_rst_n_*`` on each branch. The repeaters are placed
+  on the gates' rows below that buffer, where the two branches leave the
+  trunk, so that the buffer drives one trunk down the encoder channel and
+  each repeater one branch along the south edge.
 
 =================  =====================================================  ==========
 Figure             Expected                                               Goal

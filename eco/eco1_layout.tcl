@@ -86,7 +86,8 @@ proc microns {point} {
 # Track the changed nets from here on
 global_route -start_incremental
 
-# Find the rst_n net behind its input buffer
+# Find the rst_n net behind the buffer on its port
+# Hold repair can leave a hold buffer there ahead of the input buffer, which serves as well.
 set rst_n_net [[$block findBTerm rst_n] getNet]
 set rst_n_loads [$rst_n_net getITerms]
 if {[llength $rst_n_loads] == 1 && [is_buffer [[lindex $rst_n_loads 0] getInst]]} {
@@ -94,7 +95,7 @@ if {[llength $rst_n_loads] == 1 && [is_buffer [[lindex $rst_n_loads 0] getInst]]
   set rst_n_net [[output_of $rst_n_source] getNet]
   puts "eco1: rst_n enters at [$rst_n_source getName] [microns [center $rst_n_source]], net [$rst_n_net getName]"
 } else {
-  error "eco1: rst_n has no input buffer"
+  error "eco1: rst_n has no buffer on its port"
 }
 
 # Collect the branches of reset, through the buffers that repair put on it
