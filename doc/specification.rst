@@ -726,6 +726,13 @@ itself. Without those runs the mutants give 28 of 30 and 19 of 20, with the
 release's survivors 20, 29 and 91.
 
 The sign-off configuration has been read by ``signoff validate`` only.
-``make eco1-layout`` has not yet been run on the released database, so
-there is no ECO database, and neither the configuration nor the structure
-check on ``build/eco1/flow/final.v`` has been run.
+A run of ``make eco1-layout`` on release 1.1's database placed the six
+cells within 0.4 um of their places, with no other cell moved and 31 fill
+cells taken out, and was stopped in its detailed route, so there is no ECO
+database yet. In that database the nearest branches of ``reset`` end
+98 um and 136 um from the two gates, so each inverter's input adds that
+much wire to a branch of ``reset``. Neither the configuration nor the
+structure check on ``build/eco1/flow/final.v`` has been run.
+``make eco1-ports-demo`` on the same database failed the check, as it
+must, with no timed path from ``rst_n`` or the synchronizer to either
+port.
