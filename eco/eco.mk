@@ -41,7 +41,7 @@ $(ECO_OUT)/synth.v: $(ECO_OUT)/synth.hash
 	OUT=$(ECO_OUT) RTL_FILES="$(ECO_RTL)" $(YOSYS) -q -l $(ECO_OUT)/logs/synth.log -c flow/synth.tcl
 
 # One gate from rst_n to each port, within the bound of every patched constraint file. ECO_TIMING_NETLIST takes
-# the check to a netlist written from the ECO's final database, which make does not build.
+# the check to a netlist written from the ECO's final database, such as $(ECO_FLOW)/final.v from eco1-layout.
 ECO_TIMING_NETLIST ?= $(ECO_OUT)/synth.v
 eco-timing: $(ECO_TIMING_NETLIST)
 	@mkdir -p $(ECO_OUT)/logs
@@ -94,3 +94,36 @@ ECO_SKIP ?=
 eco-function: $(ECO_SRC)/patched
 	python3 eco/design_config.py --source $(ECO_SRC) --out $(ECO_OUT)/function --config $(addprefix --skip ,$(ECO_SKIP))
 	$(MAKE) function SIGNOFF_CONFIG=$(ECO_OUT)/function/function.toml SIGNOFF_CORES=3
+
+# Layout of the ECO on the released routed database, into a folder of its own. ECO_START names that database, which
+# make rebuilds through the frozen flow when it is build/flow/final.odb.
+ECO_START ?= $(OUT)/final.odb
+ECO_FLOW ?= $(ECO_OUT)/flow
+.PHONY: eco1-layout eco1-ports-demo
+ECO_LAYOUT_INPUTS := eco/eco1_layout.tcl eco/eco1_ports.tcl flow/back_end.tcl flow/settings/extract.tcl flow/settings/eco.tcl \
+	flow/settings/finish.tcl scripts/stream_gds.py flow/common.tcl flow/settings/rc.tcl flow/settings/rc_fitted.tcl \
+	$(ECO_SRC)/constraints/flow.sdc $(KIT)/kit.tcl $(ECO_START)
+
+eco1-layout: $(ECO_FLOW)/final.odb
+
+$(ECO_FLOW)/layout.hash: $(ECO_SRC)/patched $(ECO_START) $(KIT)/kit.tcl FORCE
+	@$(STAMP) $@ $(ECO_LAYOUT_INPUTS)
+
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/layout.hash
+	@mkdir -p $(ECO_FLOW)/logs
+	ECO_START=$(ECO_START) OUT=$(ECO_FLOW) SDC=$(ECO_SRC)/constraints/flow.sdc flock $(ECO_FLOW)/back_end.lock \
+	  $(OPENROAD) -threads $(THREADS) eco/eco1_layout.tcl 2>&1 | tee $(ECO_FLOW)/logs/eco1_layout.log
+
+$(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.spef $(ECO_FLOW)/final.v: $(ECO_FLOW)/final.odb
+
+# The gated-path check on the released database and its extraction, which have neither gate, must fail
+ECO_PORTS_DEMO := $(ECO_FLOW)/ports_demo
+eco1-ports-demo: $(ECO_SRC)/patched $(ECO_START)
+	@mkdir -p $(ECO_PORTS_DEMO)
+	PORTS_DB=$(ECO_START) PORTS_SPEF=$(basename $(ECO_START)).spef OUT=$(ECO_PORTS_DEMO) \
+	  SDC=$(ECO_SRC)/constraints/flow.sdc $(OPENROAD) -threads $(THREADS) eco/eco1_ports.tcl \
+	  > $(ECO_PORTS_DEMO)/ports.log 2>&1 || true
+	grep -E '^eco1: (PASS|FAIL)|^Error' $(ECO_PORTS_DEMO)/ports.log
+	grep -q '^eco1: FAIL in_ready: no timed path from rst_n' $(ECO_PORTS_DEMO)/ports.log
+	grep -q '^eco1: FAIL out_valid: no timed path from rst_n' $(ECO_PORTS_DEMO)/ports.log
+	@echo "eco1-ports-demo: the gated-path check failed on the released database, as it must"
