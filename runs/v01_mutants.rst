@@ -33,8 +33,9 @@ After the RTL freeze the run of commit d1682ab gives 27 of 30 and 19 of
   the output stream and not its cycle timing, which the specification
   leaves free.
 
-The proofs that the sign-off command tries on these hit their time limit,
-so they stay listed as survivors.
+When this was first written, the sign-off command's proofs on these hit
+their time limit. Later runs of the command report them differently (see
+below).
 
 Survivor 26 was answered later with a timing check, again without an RTL
 change. The bench now times every section whose block closes with nothing
@@ -54,12 +55,29 @@ sign-off command's own run of draw 26:
 ``make function`` on the new bench reports 26 as caught by
 ``+test=normalizer +seed=5``:
 
-=============  ========  =============================
+=============  ========  ========
 Draw           Before    After
-=============  ========  =============================
-all modules    27 of 30  28 of 30, 2 proved equivalent
-control logic  19 of 20  19 of 20, 1 proved equivalent
-=============  ========  =============================
+=============  ========  ========
+all modules    27 of 30  28 of 30
+control logic  19 of 20  19 of 20
+=============  ========  ========
 
-20, 29 and 91 still survive, for the reasons above. Gate simulation was not
-rerun with the new bench.
+20, 29 and 91 still survive, for the reasons above. In run 14, the release
+run of release 1.2, the command printed these lines for the two draws, and
+named 20 and 29 (all modules) and 91 (control) as its survivors in its
+notes:
+
+.. code-block:: text
+
+   mutants all pass 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+   mutants control pass 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+The command thus reports the three survivors as proved equivalent, which
+the reasons above agree with: each mutant changes only state that is
+rewritten before it is read. The project keeps them listed as survivors,
+because no test of its own shows their equivalence.
+
+The sign-off run of run 14 also ran gate simulation with the current bench,
+the normalizer case with its latency check among its 12 runs, on both the
+synthesized and the final netlist, and all 24 passed. Until then gate
+simulation had not run with that bench.
