@@ -653,6 +653,10 @@ run 11, placement, 40 mW of logic on top    2.29%  1.77%
 run 11, sign-off on the routed database     1.51%
 run 12, ``make ir`` on the final database   1.50%  0.70%
 run 12, sign-off on the final database      1.51%  0.91%
+run 14, grid stage, own session             1.51%  0.69%
+run 14, placement, 20 mW of logic           1.57%  0.76%
+run 14, ``make ir`` on the final database   1.54%  0.95%
+run 14, sign-off on the final database      1.51%  0.91%
 ==========================================  =====  =====
 
 Run 10's grid had no strap above M2 running east to west, so a strap that

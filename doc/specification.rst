@@ -726,7 +726,8 @@ itself. Without those runs the mutants give 28 of 30 and 19 of 20, with the
 release's survivors 20, 29 and 91.
 
 The sign-off configuration has been read by ``signoff validate`` only.
-A run of ``make eco1-layout`` on release 1.1's database placed the six
+A run of ``make eco1-layout`` on a copy of run 14's final database (release
+1.2, which replaces release 1.1 as the ECO's start) placed the six
 cells within 0.4 um of their places, with no other cell moved and 31 fill
 cells taken out, and was stopped in its detailed route, so there is no ECO
 database yet. In that database the nearest branches of ``reset`` end

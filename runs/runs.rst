@@ -18,7 +18,9 @@ own after its ECO, which repaired hold to 10 ps and rerouted the block;
 before it, sign-off found one port path 3.4 ps short of hold at FF, and
 after it sign-off passed (:doc:`r12_margins`). Run 13 stopped at the end of
 placement on the flow's own drop check, and its slack is the placement's
-(:doc:`r13_path_fit`).
+(:doc:`r13_path_fit`). Run 14 is the release run of release 1.2, made by
+``make signoff`` in a fresh clone with an empty build folder, and its
+figures are the flow's own after its ECO (:doc:`r14_release`).
 
 ===  ==========  ==============  ======  ==========  =====  ========  ======  ==========  =======================
 Run  RTL commit  Stage reached   WNS     TNS         Hold   Overflow  DRC     Area (um2)  Record
@@ -36,4 +38,5 @@ Run  RTL commit  Stage reached   WNS     TNS         Hold   Overflow  DRC     Ar
 11   cb73df0     GDS             +5.9    0           +2.7   0         0       10,141      :doc:`r11_mesh`
 12   cb73df0     GDS             +17.8   0           +6.7   0         0       10,161      :doc:`r12_margins`
 13   cb73df0     placement       +57.6   0           n/a    n/a       n/a     n/a         :doc:`r13_path_fit`
+14   cb73df0     GDS             +13.7   0           +7.7   0         0       10,191      :doc:`r14_release`
 ===  ==========  ==============  ======  ==========  =====  ========  ======  ==========  =======================
