@@ -4,10 +4,14 @@ Integration notes
 These notes are for the owner of the compression engine that places
 ``fse_encoder``. The controller carries eight copies of the block, one per
 match finder, each between its match finder on the input side and the frame
-writer on the output side. Figures name the run that gave them. The
-sign-off command passes on run 12's final database
-(``runs/r12_margins.rst``), and one of the project's own checks, the fit
-of the wire estimates, is still open (see :doc:`release_notes`).
+writer on the output side. Figures name the run that gave them. Release
+1.2 was signed off on run 14's final database (``runs/r14_release.rst``),
+and most figures below are still run 12's (release 1.1), which run 14
+moves by a few ps (setup +13.7 ps, port registers 22.6 ps from the mean
+at SS). Two of the project's own checks are open on run 14: the fit of
+the wire estimates, and the views' read-back, whose port slacks lie about
+10 ps from the block's, so allow 10 ps on the models' port slacks (see
+:doc:`release_notes`).
 
 Views
 -----
