@@ -89,8 +89,10 @@ Open:
 - ECO 1 (handshakes closed while `rst_n` is low) is planned, patched and
   verified before layout (specification, ECO 1; `eco/`): the gates, the
   bound of 596 ps, a reset bench that fails on the frozen RTL and passes on
-  the patch, and a review (DR-28 to DR-33). Its layout on the released
-  database and its own sign-off have not run.
+  the patch, and a review (DR-28 to DR-33) whose fixes are in the patch.
+  Its layout script (`eco/eco1_layout.tcl`) placed the six new cells on a
+  copy of run 14's final database and was stopped in its detailed route,
+  so there is no ECO database and its own sign-off has not run.
 - CI now runs the bench beside the flow to global placement; its time has
   not been measured on this machine since the change (38 minutes before).
 - The power mesh adds straps on M7 beneath the M9 straps, a departure from
@@ -160,7 +162,7 @@ with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python
 | `make power-sources`, `make ir` | copies the grid stage's bump feed points into the sign-off configuration; solves the final block's drop at the workload's power |
 | `make drop-demo` | runs the grid's and placement's drop checks with a 1% limit, and passes only if both fail |
 | `make rc-routed` | times the 500 worst endpoints on the global-route estimate and on the detailed routes at the fitted values |
-| `make eco1`, `make eco-reset`, `make eco-review` | ECO 1 before layout: the patched copy's synthesis and checks, its reset bench, and the review's pulse runs |
+| `make eco1`, `make eco-reset`, `make eco-review`, `make eco1-layout` | ECO 1: the patched copy's synthesis and checks, its reset bench, the review's pulse runs (4 of 18 fail, on the 1-cycle pulse and the glitches that the interface forbids, DR-28 and DR-29), and the layout script on the released database (not yet run to its end) |
 
 Each `*-demo` target next to a check (`scan-flush-demo`, `xcheck-demo`,
 `gated-timing-demo`, `check-views-demo`) runs it on a broken input and
