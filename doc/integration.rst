@@ -158,19 +158,22 @@ second                                    ``stage_second`` takes it
 third                                     every unit enters reset, so ``in_ready`` and ``out_valid``
                                           fall, ``out_bytes`` is 0 and ``out_last`` is low
 16 cycles after ``rst_n`` fell, at least  ``rst_n`` may rise
-third to sample ``rst_n`` high            every unit leaves reset and ``in_ready`` rises
+third to sample ``rst_n`` high            every unit leaves reset
+fourth                                    ``in_ready`` rises, so the first beat can be taken at the fifth
 ========================================  ==========================================================
 
 Both streams close in the first cycle in which the logic behind them is in
-reset, and reopen when it leaves reset. ``out_data`` is not cleared, so read
-it only with ``out_valid``. An output packet in flight is cut without
-``out_last``, so the frame writer must drop a packet that has not ended
-when the next header beat (``out_bytes`` = 0) arrives. Input beats that
-were accepted before the units entered reset are lost with their block. If
-the match finder is not reset with the block, it must restart at a block
-boundary with the block-start flag set, because the tail of a cut block is
-reported as a block with error 6. :doc:`interface`, section Reset, gives the
-full behaviour.
+reset. ``out_valid`` can rise once the output logic has left reset.
+``in_ready`` opens one edge after the input logic leaves reset, because the
+input buffer's ready register leaves reset one edge after its unit.
+``out_data`` is not cleared, so read it only with ``out_valid``. An output
+packet in flight is cut without ``out_last``, so the frame writer must drop
+a packet that has not ended when the next header beat (``out_bytes`` = 0)
+arrives. Input beats that were accepted before the units entered reset are
+lost with their block. If the match finder is not reset with the block, it
+must restart at a block boundary with the block-start flag set, because the
+tail of a cut block is reported as a block with error 6. :doc:`interface`,
+section Reset, gives the full behaviour.
 
 After power-up
 ~~~~~~~~~~~~~~

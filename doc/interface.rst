@@ -7,7 +7,9 @@ which both ``valid`` and ``ready`` are high. Both streams are registered at
 the block's edge, so no input reaches an output or the other stream's
 handshake in the same cycle. In release 1.2.1-eco1 the exception is
 ``rst_n``, which closes ``in_ready`` and ``out_valid`` through a gate
-without a clock edge (section Reset).
+without a clock edge (section Reset). An input beat may be withdrawn or
+changed until it is taken. An offered output beat holds, with ``out_bytes``
+and ``out_last``, until it is taken, unless ``rst_n`` falls.
 
 Ports
 -----
@@ -158,7 +160,8 @@ Bits       Field
 
 A requested-status packet has a second beat in the layout of the
 configuration packet (bits 28:0), holding the register as it was when the
-request was accepted, with the other bits zero.
+request was accepted, with the other bits zero. Its second beat is its
+last (``out_bytes`` = 8).
 
 Packet order
 ------------
@@ -255,7 +258,7 @@ Throughput
 Encoding takes two cycles a sequence. With the output always ready and
 full blocks of 1,024 sequences arriving without gaps, the last beats of two
 successive section packets are at most 3,500 cycles apart. The next block's
-ingest runs while the current one is encoded. The input can stall for
+ingest runs while the current one is encoded. The input stalls only for
 these reasons:
 
 - the first beat of a block waits until a buffer half is free and the
@@ -365,5 +368,6 @@ effect.
 
 In ``scan_mode`` the synchronizer is bypassed and ``rst_n`` acts directly,
 so every unit enters and leaves reset at the first edge that samples the
-new level. In release 1.2.1-eco1 the handshakes follow ``rst_n`` in this
-mode too.
+new level, and ``in_ready`` rises after the second edge that samples
+``rst_n`` high. In release 1.2.1-eco1 the handshakes follow ``rst_n`` in
+this mode too.

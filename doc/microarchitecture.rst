@@ -138,10 +138,11 @@ normalizer
 
 Picks the accuracy logs, scales the counts and corrects the totals, with
 ``NORMALIZER_LANES`` multiplier lanes. A run takes at most 250 cycles for
-a 1,024-sequence block. With one lane a run takes exactly
+any block. With one lane it takes exactly
 152 + max(E_ML - 18, E_LL - 2, E_OF) cycles from ``start`` to ``done``,
 where a table's excess E is the number of slots above 2\ :sup:`al` before
-correction (0 for a table in RLE_Mode).
+correction (0 for a table in RLE_Mode). With more lanes its length is free
+within that bound.
 
 ========================  ===  =====  ==============================================
 Signal                    Dir  Width  Meaning
@@ -179,12 +180,17 @@ table holds entry ``i`` in bits ``16*(i%4)+15 : 16*(i%4)`` of word
 ``i / 4``. The entry is the state value ``2^al + u``. Tables in RLE_Mode are
 neither spread nor filled.
 
-A spreader takes m + w + 3 cycles from its start to its done pulse, where m
-is the number of -1 counts and w the number of positions its walk lands on.
-The walk moves one step a cycle, or two when the first lands on a -1
-position. ``spread_done`` pulses 1 + max(T_ML, 1 + T_LL + 1 + T_OF) cycles
-after ``spread_start``, leaving out tables in RLE_Mode (1 cycle when all
-three are in RLE_Mode).
+A spreader takes T = m + w + 3 cycles from its start to its done pulse,
+where m is the number of -1 counts and w the number of cycles of its walk.
+The walk spends one cycle on each position that it lands on, starting at
+position 0. It moves one step a cycle, or two when the first lands on a -1
+position. A cycle on a -1 position, reached when both steps land on one,
+writes nothing but still counts. w is 0 when the walk places nothing
+(every count -1). ``spread_done`` pulses 1 + max(T_ML, T_A) cycles after
+``spread_start``. T_A is the sum of 1 + T over the tables of scratch A (LL,
+then OF) that are in FSE_Compressed_Mode, 0 when neither is, and T_ML is 0
+when ML is in RLE_Mode. With all three tables in RLE_Mode, ``spread_done``
+pulses after 1 cycle.
 
 =========================  ===  =====  ==============================================
 Signal                     Dir  Width  Meaning
@@ -337,9 +343,11 @@ A block moves on when the next stage is empty, with these conditions:
   block that will not be encoded
 
 When a block closes after every packet of the earlier blocks and earlier
-requests has left, its section header is offered (``out_valid``) exactly
-14 + N + S cycles after its closing beat is accepted, where N is the
-normalizer run and S the spread above. The testbench checks this latency.
+requests has left, ``out_valid`` is first high with its section header at
+the (14 + N + S)th rising edge after the edge that takes its closing beat,
+where N is the normalizer run and S the spread above. A block with no
+sequences has no N or S, and its header comes at the 11th edge. The
+testbench checks this latency on blocks with sequences.
 
 A block with an error skips every phase and enters the output stage only
 to push its descriptor. A block with no sequences runs only the

@@ -106,6 +106,10 @@ Open:
   first stage feeds only its second.
 - Mutants 20 and 29 of the all-module draw and 91 of the control draw
   survive (`runs/v01_mutants.rst`).
+- The bench times section headers only for blocks with sequences and one
+  normalizer lane. The header of a block with no sequences (11 edges) and
+  the normalizer's run with more lanes were measured by probe runs on the
+  RTL only (`runs/v02_interface_rules.rst`).
 - With a random initial state, the framer's handshake assertions can fire
   in the cycles before the synchronous reset reaches the units. The bench
   runs from a zero state, and the netlist runs have no assertions.
@@ -227,5 +231,5 @@ apply.
 - `doc/design_review.rst`: the reviews of the plan and the power section, and what covers each finding
 - `doc/integration.rst`: notes for placing the block in the engine, with the views, pins, timing, supply feed, reset and scan
 - `doc/flow.rst`: a guide to the flow for the next blocks on this node
-- `doc/release_notes.rst`: releases 1.2, 1.1 and 1.0, what they hold and what stays open
+- `doc/release_notes.rst`: releases 1.2.1, 1.2, 1.1 and 1.0, what they hold and what stays open
 - `runs/`: the run table and a record of each run that decided something
